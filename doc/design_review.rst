@@ -1,0 +1,119 @@
+Design review
+=============
+
+The architecture was reviewed against the block owner's requirements before design work
+started, by working concrete cases through it. Each fault found is listed below with its fix,
+which the specification carries, and the test or run that covers it. Cases C1 to C5 come from a
+second review of the interface and floorplan details added after the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - An amplitude byte of 255 is bin 31 with fraction 7, and interpolating toward bin 32 reads
+       the next pad's bin 0 (pad 15 wraps to pad 0), so saturated pulses get a small pulse's
+       walk.
+     - misses a target
+     - Amplitude bytes 248 to 255 take bin 31 without interpolation. Odd bins take two reads.
+     - bench run test=walk (amplitude bytes 247 to 255 and odd bins on pads 3 and 15)
+   * - O2
+     - A burst of 128 windows into an empty partition holds the single port of ``u_wbuf`` for
+       512 cycles, so the loader starves and the engine falls to about 32 cycles a result.
+     - misses a target
+     - The loader's reads go first and ``in_ready`` is low in those cycles.
+     - bench run test=burst (clean-pulse rate through the burst)
+   * - O3
+     - Strict alternation of writes and reads on ``u_rbuf`` gives one result every other cycle,
+       and a long ``res_ready`` stall drains in 400 cycles instead of 170.
+     - risk
+     - Read in every cycle without a pending write, with a one-word holding register for writes.
+       One word a cycle, with a gap at each write.
+     - bench run test=results (four results at once, drain after a long stall)
+   * - L1
+     - ``ring_rst_n`` falls just after the request rises. The core has seen the request, but
+       cleared address and data registers turn it into a write of zero to register 0.
+     - blocks sign-off
+     - Held operation, address and data registers, and the SRAM-facing registers, have no reset.
+       ``A_MEN`` and ``A_BIST_MEN`` are forced low by the synchronized reset.
+     - bench run test=reset (each reset in every cycle of a write handshake, then a read-back)
+   * - L2
+     - Starting MBIST under traffic changes ``A_BIST_EN`` next to functional accesses, and
+       queued pattern data is fitted and sent as results.
+     - misses a target
+     - Quiet state under ``bist_run``, ``A_BIST_EN`` changes only with both enables low a cycle
+       on each side, queues emptied, tables reloaded, one clock net per macro.
+     - bench run test=mbist (started and aborted under traffic, assertion on the
+       ``A_BIST_EN`` rule)
+   * - L3
+     - With ``trst_n`` released through a synchronizer, the TAP misses the first ``tck`` edges
+       and the standard sequence to Shift-IR ends in the wrong state. TDO has no enable.
+     - misses a target
+     - ``trst_n`` resets the TAP directly and is timed against ``tck``. ``tdo_en`` is added.
+     - bench run test=tap (Shift-IR from the first edge, IDCODE, ``tdo_en`` in every state)
+   * - L4
+     - A fault found only by the last read sets ``fail`` with ``done``, and separately
+       synchronized bits can show done a ``tck`` edge before fail, reading as a pass.
+     - risk
+     - ``done`` rises after every fail bit is final, and fail bits are captured as data
+       qualified by the synchronized done.
+     - bench run test=mbist (fault planted at the last read of the last element)
+   * - B1
+     - All logic in a column beside the macros needs 85% row density, and eight lanes need about
+       1,230 um of band under a 784 um pin edge.
+     - blocks sign-off
+     - Logic bands span the full partition width, with an engine band of about 870 um.
+     - first placement run (utilization and congestion map)
+   * - B2
+     - Partitions flush with the north edge leave the 264 digitizer ports without a top buffer,
+       and the nearest top rows are 2,000 um away.
+     - blocks sign-off
+     - A 15 um band of top rows along the north edge holds the port buffers, and the die is
+       widened to about 4,530 um.
+     - top placement and electrical check
+   * - B3
+     - The 512x64 read path has about 0.46 ns of slack at zero skew, lost to a late macro clock,
+       and input hold of up to 1.05 ns needs about two delay cells a pin.
+     - risk
+     - Each SRAM's clock leads its own registers by 0.2 to 0.4 ns on the same leaf, and the
+       pin-facing bands reserve room for one delay cell a pin.
+     - flat SRAM timing after the clock tree (lead and hold-cell count at both corners)
+   * - C1
+     - MBIST starts after a header and one sample beat. When it ends, the partition takes the
+       digitizer's remaining sample beats as a header, and every later window is misframed.
+     - misses a target
+     - The beat count is kept through MBIST and the rest of the cut window is discarded. After
+       ``rst_n`` the digitizer restarts at a header.
+     - bench run test=mbist (MBIST started mid-window), bench run test=reset
+   * - C2
+     - A ring write arrives while the partition's core is in reset. The request is lost, or the
+       next frame overwrites the held registers while the old request is still pending.
+     - blocks sign-off
+     - A node refuses a frame while its request is pending or its core is in reset, leaves the
+       held registers unchanged and sets REFUSED in the forwarded header.
+     - bench run test=ring, bench run test=reset
+   * - C3
+     - A register or memory read has no slot on the ring in which its data can return.
+     - blocks sign-off
+     - COLLECT frame with a DONE bit, read data from a ``ring_clk`` register, and a minimum
+       wait of 32 ``ring_clk`` cycles from the read.
+     - bench run test=ring
+   * - C4
+     - MBIST is started while ``res_ready`` is low. The engine waits to push a result that
+       cannot leave, so the functional enables never fall and MBIST never starts.
+     - blocks sign-off
+     - ``bist_run`` aborts the fit in flight and drops its result, the queues are emptied, and
+       MBIST starts once the functional enables are low.
+     - bench run test=mbist (started with results backed up)
+   * - C5
+     - ``u_wbuf`` and ``u_tpl_a`` back to back form a 382 x 785 um area without rows, whose
+       middle is more than 150 um from any spare cell.
+     - blocks sign-off
+     - Powered rows between ``u_wbuf`` and ``u_tpl_a`` (and between ``u_tpl_b`` and
+       ``u_walk``) hold spare clusters at most 200 um apart.
+     - spare-cell coverage check
