@@ -1,0 +1,88 @@
+# Layout stages of both levels with laypnr, included from the Makefile.
+# Each stage reads the database of the one before and writes its own .odb
+# and a DEF (signoff and OpenROAD do not read laypnr's .odb).
+
+PNR ?= laypnr
+PNR_THREADS ?= 8
+OPENROAD ?= openroad
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+PART_DIR := $(BUILD)/psf_part
+TOP_DIR := $(BUILD)/psf_top
+PART_NETLIST ?= $(PART_DIR)/synth.v
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+PART_SDC ?= constraints/psf_part_func.sdc
+TOP_SDC ?= constraints/psf_top_func.sdc
+PART_CORNERS := slow typ fast
+PART_CONSTRAINTS := $(PART_SDC) $(wildcard constraints/psf_part*.sdc)
+TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/psf_top*.sdc)
+
+COMMON_FLOW := flow/common.tcl flow/scan.tcl
+PART_VIEWS := $(PART_DIR)/psf_part.lef $(foreach corner,$(PART_CORNERS),$(PART_DIR)/psf_part_$(corner).lib)
+
+# $(1) block, $(2) stage script, $(3) results folder, $(4) netlist, $(5) SDC,
+# $(6) extra variables, $(7) log name
+define run_stage
+	@mkdir -p $(3)
+	env DESIGN_NAME=$(1) RESULTS_DIR=$(3) SYNTH_NETLIST_FILES=$(4) SDC_FILE=$(5) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) $(6) \
+	  /usr/bin/time -a -o $(3)/times.txt -f '$(1) $(or $(7),$(notdir $(basename $(2)))): %e s, %M kB' \
+	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(3)/$(or $(7),$(notdir $(basename $(2)))).log $(2)
+endef
+
+.PHONY: floorplan place abstract pictures
+
+floorplan: $(PART_DIR)/floorplan.def $(TOP_DIR)/floorplan.def
+place: $(PART_DIR)/place.def $(TOP_DIR)/place.def
+abstract: $(PART_VIEWS)
+
+# partition
+$(PART_DIR)/floorplan.odb $(PART_DIR)/floorplan.def &: flow/psf_part/floorplan.tcl $(COMMON_FLOW) $(PART_NETLIST)
+	$(call run_stage,psf_part,flow/psf_part/floorplan.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
+
+$(PART_DIR)/pdn.odb $(PART_DIR)/pdn.def &: flow/psf_part/pdn.tcl $(PART_DIR)/floorplan.odb
+	$(call run_stage,psf_part,flow/psf_part/pdn.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
+
+$(PART_DIR)/place.odb $(PART_DIR)/place.def &: flow/psf_part/place.tcl flow/spares.tcl $(PART_DIR)/pdn.odb $(PART_CONSTRAINTS)
+	$(call run_stage,psf_part,flow/psf_part/place.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
+
+# Views of the placed partition for the top. Each corner is written in a
+# session of its own, from constraints without set_driving_cell, which would
+# otherwise be counted into every arc.
+$(PART_DIR)/abstract/psf_part_func.sdc: $(PART_CONSTRAINTS)
+	@mkdir -p $(@D)
+	for file in constraints/psf_part*.sdc; do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
+
+$(PART_DIR)/psf_part.lef: flow/abstract.tcl $(PART_DIR)/place.odb $(PART_DIR)/abstract/psf_part_func.sdc
+	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lef,abstract_lef)
+
+$(PART_DIR)/psf_part_%.lib: flow/abstract.tcl $(PART_DIR)/place.odb $(PART_DIR)/abstract/psf_part_func.sdc
+	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lib CORNER=$*,abstract_$*)
+
+# top
+TOP_VARS = ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef \
+  ADDITIONAL_SLOW_LIBS=$(PART_DIR)/psf_part_slow.lib \
+  ADDITIONAL_TYP_LIBS=$(PART_DIR)/psf_part_typ.lib \
+  ADDITIONAL_FAST_LIBS=$(PART_DIR)/psf_part_fast.lib
+
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: flow/psf_top/floorplan.tcl $(COMMON_FLOW) $(TOP_NETLIST) $(PART_VIEWS)
+	$(call run_stage,psf_top,flow/psf_top/floorplan.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
+
+$(TOP_DIR)/pdn.odb $(TOP_DIR)/pdn.def &: flow/psf_top/pdn.tcl $(TOP_DIR)/floorplan.odb
+	$(call run_stage,psf_top,flow/psf_top/pdn.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
+
+$(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: flow/psf_top/place.tcl flow/spares.tcl $(TOP_DIR)/pdn.odb $(TOP_CONSTRAINTS)
+	$(call run_stage,psf_top,flow/psf_top/place.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
+
+# pictures of the placed levels
+pictures: doc/layout_psf_part.png doc/layout_psf_top.png
+
+IMAGE_WIDTH_psf_part := 400
+IMAGE_WIDTH_psf_top := 1000
+
+doc/layout_%.png: flow/picture.tcl $(BUILD)/%/place.def $(PART_DIR)/psf_part.lef
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(BUILD)/$*/place.def \
+	  ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl
