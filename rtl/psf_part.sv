@@ -44,6 +44,7 @@ module psf_part
   logic                           ring_core_rst_n;
 
   // memory self-test
+  logic                           bist_request;
   logic                           self_test;
   logic                           quiet;
   logic                           port_block;
@@ -181,12 +182,22 @@ module psf_part
     .rst_n_sync(ring_core_rst_n)
   );
 
+  // self-test request at the south edge
+  // bist_run is registered once here, because in_ready sits on the far north edge.
+  // Everything below takes the registered copy, so the order of events is unchanged.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      bist_request <= 1'b0;
+    else
+      bist_request <= bist_run;
+  end
+
   // quiet while any self-test runs or winds down
-  // The units clear on a registered copy, to keep bist_run off their state logic.
-  // in_ready and the macro enables also take bist_run itself, so they are low
+  // The units clear on a registered copy, to keep the request off their state logic.
+  // in_ready and the macro enables also take the request itself, so they are low
   // from its first cycle.
-  assign self_test = bist_run | wbuf_active | tpl_a_active | tpl_b_active | walk_active;
-  assign port_block = bist_run | quiet;
+  assign self_test = bist_request | wbuf_active | tpl_a_active | tpl_b_active | walk_active;
+  assign port_block = bist_request | quiet;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
@@ -200,7 +211,7 @@ module psf_part
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .bist_run   (bist_run),
+    .bist_run   (bist_request),
     .quiet      (quiet),
     .in_data    (in_data),
     .in_valid   (in_valid),
@@ -466,7 +477,7 @@ module psf_part
   ) u_mbist_wbuf (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .run      (bist_run),
+    .run      (bist_request),
     .bist_en  (wbuf_bist_en),
     .bist_men (wbuf_bist_men),
     .bist_wen (wbuf_bist_wen),
@@ -485,7 +496,7 @@ module psf_part
   ) u_mbist_tpl_a (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .run      (bist_run),
+    .run      (bist_request),
     .bist_en  (tpl_a_bist_en),
     .bist_men (tpl_a_bist_men),
     .bist_wen (tpl_a_bist_wen),
@@ -504,7 +515,7 @@ module psf_part
   ) u_mbist_tpl_b (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .run      (bist_run),
+    .run      (bist_request),
     .bist_en  (tpl_b_bist_en),
     .bist_men (tpl_b_bist_men),
     .bist_wen (tpl_b_bist_wen),
@@ -523,7 +534,7 @@ module psf_part
   ) u_mbist_walk (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .run      (bist_run),
+    .run      (bist_request),
     .bist_en  (walk_bist_en),
     .bist_men (walk_bist_men),
     .bist_wen (walk_bist_wen),

@@ -1,7 +1,7 @@
 package psf_pkg;
 
   // fit engine size
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int PHASES = 8;
   localparam int POINTS = 16;
   localparam int PADS = 16;
@@ -33,7 +33,7 @@ package psf_pkg;
   localparam logic [2:0] OP_COLLECT = 3'd5;
 
   // scan chains: core chains first, the ring_clk chain last
-  localparam int PART_CORE_CHAINS = 11;
+  localparam int PART_CORE_CHAINS = 13;
   localparam int PART_SCAN_CHAINS = PART_CORE_CHAINS + 1;
   localparam int TOP_CORE_CHAINS = 3;
   localparam int TOP_SCAN_CHAINS = TOP_CORE_CHAINS + 1;

@@ -34,7 +34,8 @@ module psf_top_regs
       cmd_rdata <= '0;
     end else begin
       cmd_done <= cmd_valid && !cmd_done;
-      cmd_rdata <= read_value;
+      if (cmd_valid && !cmd_done)
+        cmd_rdata <= read_value;
     end
   end
 
