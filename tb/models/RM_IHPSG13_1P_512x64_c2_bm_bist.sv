@@ -1,0 +1,117 @@
+// Behavioural model of the kit's 512x64 single-port SRAM with BIST port
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  localparam int WORDS = 512;
+
+  // March C- reads five times per background, and runs two backgrounds
+  localparam int LAST_MARCH_READ = 10 * WORDS;
+
+  logic [63:0] memory [0:WORDS-1];
+  logic [63:0] read_data;
+  int unsigned bist_reads;
+
+  // Planted fault. +mbist_fault takes one instance name part, or several separated by commas.
+  string fault_names;
+  bit fault_here;
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    int start;
+    fault_here = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("mbist_fault=%s", fault_names)) begin
+      start = 0;
+      for (int i = 0; i <= fault_names.len(); i++)
+        if (i == fault_names.len() || fault_names.getc(i) == ",") begin
+          if (i > start && contains(path, fault_names.substr(start, i - 1)))
+            fault_here = 1'b1;
+          start = i + 1;
+        end
+    end
+    if (fault_here)
+      $display("%s: bit 0 flips at BIST read %0d", path, LAST_MARCH_READ);
+  end
+
+  // A_BIST_EN selects the port. Each port acts on its own clock, which the kit's mux selects the
+  // same way, and keeps the model off a derived clock.
+  always @(posedge A_CLK) begin
+    logic [63:0] merged;
+    merged = (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
+    if (A_BIST_EN === 1'b0) begin
+      if (A_MEN && A_WEN) begin
+        memory[A_ADDR] <= merged;
+        if (A_REN)
+          read_data <= merged;
+      end else if (A_MEN && A_REN)
+        read_data <= memory[A_ADDR];
+    end
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    logic [63:0] merged;
+    merged = (memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM);
+    if (A_BIST_EN !== 1'b1)
+      bist_reads <= 0;
+    else if (A_BIST_MEN && A_BIST_WEN) begin
+      memory[A_BIST_ADDR] <= merged;
+      if (A_BIST_REN)
+        read_data <= merged;
+    end else if (A_BIST_MEN && A_BIST_REN) begin
+      bist_reads <= bist_reads + 1;
+      if (fault_here && bist_reads + 1 == LAST_MARCH_READ)
+        read_data <= memory[A_BIST_ADDR] ^ 64'd1;
+      else
+        read_data <= memory[A_BIST_ADDR];
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+  // A_BIST_EN may change only with both enables low at the edges either side of the change. The
+  // check starts once all three have been seen low, which the block's reset brings, so that a
+  // random start state is not judged.
+  logic bist_en_before;
+  logic men_before;
+  logic bist_men_before;
+  bit   armed;
+
+  initial armed = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (armed && A_BIST_EN !== bist_en_before)
+      assert (men_before === 1'b0 && bist_men_before === 1'b0 && A_MEN === 1'b0 && A_BIST_MEN === 1'b0)
+        else $error("%m: A_BIST_EN went %b with A_MEN %b%b, A_BIST_MEN %b%b at the edges around it",
+                    A_BIST_EN, men_before, A_MEN, bist_men_before, A_BIST_MEN);
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b0 && A_BIST_MEN === 1'b0)
+      armed <= 1'b1;
+    bist_en_before <= A_BIST_EN;
+    men_before <= A_MEN;
+    bist_men_before <= A_BIST_MEN;
+  end
+
+endmodule
