@@ -1,0 +1,17 @@
+# Top level for placement, clock tree and repair: functional clocks with scan_en left free
+
+# clocks
+create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+create_clock -name tck -period 100.0 [get_ports tck]
+
+# The flops are reset through psf_reset_sync, as in every mode but scan shift.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] psf_top.sdc]
+
+# scan enable
+# Timed as a core input so that the layout builds its tree and repairs hold on the shift paths too.
+# Sign-off holds it by case analysis in each mode instead.
+set_input_delay {*}$core -max 4.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]

@@ -1,0 +1,34 @@
+# Pulse-timing back end, partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 56000                      # twice the partition's estimate of 28,000 instances
+
+[limits]
+ir_drop_pct = 0.6                  # partition's share of 2% at 1.25x workload power (1.6% at 1x), top 1.0%
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 7.8125
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]
+
+# configuration ring
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "bist", "shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]
