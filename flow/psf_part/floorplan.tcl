@@ -1,0 +1,154 @@
+# Partition floorplan: outline from the synthesized area, memory stack, pins
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/scan.tcl
+
+load_netlist
+
+set big_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set big_width [expr {[$big_master getWidth] / double($dbu)}]
+set big_height [expr {[$big_master getHeight] / double($dbu)}]
+
+# outline
+# The core holds cells and macros at the starting utilization, with flops
+# counted as the scan flops that replace them below. Four partitions,
+# their channels and the top's bands make a die twice as wide as tall:
+# 4 W + 3 channel = 2 (north band + H + south strip).
+set south_strip [expr {$plan(rbuf_access) + $big_height + $plan(rbuf_gap)}]
+set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set cells [cell_area_after_scan]
+set macros [macro_area]
+set core_target [expr {($cells + $macros) / $plan(utilization_part)}]
+
+proc part_height {width} {
+  global plan south_strip
+  return [expr {($plan(partitions) * $width + ($plan(partitions) - 1) * $plan(channel)) / 2.0 \
+    - $plan(north_band) - $south_strip}]
+}
+
+set low 500.0
+set high 3000.0
+while {$high - $low > 0.01} {
+  set width [expr {($low + $high) / 2.0}]
+  set core [expr {($width - 2 * $margin_x) * ([part_height $width] - 2 * $margin_y)}]
+  if {$core < $core_target} {
+    set low $width
+  } else {
+    set high $width
+  }
+}
+set part_width [expr {ceil($high / $site_width) * $site_width}]
+set part_height [snap_down [part_height $part_width] $row_height]
+puts [format "partition %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
+  $part_width $part_height $cells $macros]
+
+if {$part_width < $big_width + 200.0} {
+  error [format "partition of %.2f um leaves too little room east of the memories" $part_width]
+}
+
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$part_width - $margin_x}]
+set core_ury [expr {$part_height - $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $part_width $part_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+make_signal_tracks
+
+# memory stack
+# Every macro is unrotated against the western edge, its pin edge on a row
+# boundary and facing a logic band that spans the full width. North to
+# south: input band, u_wbuf (pins north), spare band, u_tpl_a (pins south),
+# engine band, u_tpl_b (pins north), spare band, u_walk (pins south), south
+# band. The two spare bands keep every point over the stacks within reach
+# of a spare cluster.
+set input_band [snap 80.0 $row_height]
+set spare_band [expr {10 * $row_height}]
+set walk_gap [expr {6 * $row_height}]
+set south_band [snap 190.0 $row_height]
+
+set wbuf [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_wbuf]
+set tpl_a [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_tpl_a]
+set tpl_b [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_tpl_b]
+set walk [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist u_walk]
+set small_height [expr {[[$walk getMaster] getHeight] / double($dbu)}]
+
+set wbuf_pins [expr {$core_ury - $input_band}]
+set tpl_a_pins [snap_down [expr {$wbuf_pins - 2 * $big_height - $spare_band}] $row_height]
+set walk_pins [expr {$core_lly + $south_band}]
+set tpl_b_pins [expr {ceil(($walk_pins + $small_height + $walk_gap + $big_height - $core_lly) \
+  / $row_height) * $row_height + $core_lly}]
+set engine_band [expr {$tpl_a_pins - $tpl_b_pins}]
+if {$engine_band < 600.0} {
+  error [format "engine band of %.1f um is too low: the partition is short for its stack" $engine_band]
+}
+puts [format "engine band %.1f um, spare bands %.1f and %.1f um" $engine_band \
+  [expr {$wbuf_pins - $big_height - $tpl_a_pins - $big_height}] \
+  [expr {$tpl_b_pins - $big_height - $walk_pins - $small_height}]]
+
+place_macro -macro_name [$wbuf getName] -orientation MX -exact \
+  -location [list $core_llx [expr {$wbuf_pins - $big_height}]]
+place_macro -macro_name [$tpl_a getName] -orientation R0 -exact \
+  -location [list $core_llx $tpl_a_pins]
+place_macro -macro_name [$tpl_b getName] -orientation MX -exact \
+  -location [list $core_llx [expr {$tpl_b_pins - $big_height}]]
+place_macro -macro_name [$walk getName] -orientation R0 -exact \
+  -location [list $core_llx $walk_pins]
+
+# keep-outs
+# One row above and below each macro and a few sites to the east stay free
+# of cells, so that the router reaches the pins and the supply straps.
+set halo_x [expr {12 * $site_width}]
+set halo_y $row_height
+foreach inst [list $wbuf $tpl_a $tpl_b $walk] {
+  $inst setPlacementStatus FIRM
+  add_halo $inst [list $halo_x $halo_y $halo_x $halo_y]
+}
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The spare bands between stacked macros are kept for spare clusters. Soft
+# blockages keep the global placer's logic out of them, which would
+# otherwise crowd their mouths on the east side with wires.
+foreach {upper lower} [list $wbuf $tpl_a $tpl_b $walk] {
+  set top [expr {[[$upper getBBox] yMin] / double($dbu) - $halo_y}]
+  set bottom [expr {[[$lower getBBox] yMax] / double($dbu) + $halo_y}]
+  set east [expr {[[$lower getBBox] xMax] / double($dbu) + $halo_x}]
+  create_blockage -region [list $core_llx $bottom $east $top] -soft
+}
+
+# pins
+# Inputs enter on the north edge over u_wbuf. All other pins are on the
+# south edge, between the ends of u_rbuf under u_part0 and u_part1 (it
+# straddles their channel), with the clock at the middle of the edge.
+set rbuf_clearance 20.0
+set south_low [expr {$big_width / 2.0 - $plan(channel) / 2.0 + $rbuf_clearance}]
+set south_high [expr {$part_width + $plan(channel) / 2.0 - $big_width / 2.0 - $rbuf_clearance}]
+set wbuf_box [$wbuf getBBox]
+set north_low [expr {[$wbuf_box xMin] / double($dbu) + 20.0}]
+set north_high [expr {[$wbuf_box xMax] / double($dbu) - 20.0}]
+
+place_pin -pin_name clk -layer Metal4 -location [list [snap [expr {$part_width / 2.0}] 0.48] 0] \
+  -force_to_die_boundary
+
+set north_pins {}
+set south_pins {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} {
+    continue
+  }
+  if {[string match in_* $name]} {
+    lappend north_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# scan flops
+scan_swap
+
+report_stage_area floorplan
+save_stage floorplan

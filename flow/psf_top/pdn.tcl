@@ -1,0 +1,124 @@
+# Top power grid: TopMetal2 over the whole die, TopMetal1 and Metal1 rails
+# in the top's rows, Metal5 over u_rbuf, and taps on the long edges
+source [file dirname [info script]]/../common.tcl
+
+load_stage floorplan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# core grid
+# TopMetal1 pairs repeat a whole number of times per partition pitch, so
+# that one pair runs up each channel between partitions. Those pairs join
+# the TopMetal2 straps over the partitions to the ones over the south strip
+# and the north band, which the partitions would otherwise cut apart.
+set parts {}
+foreach inst [block_instances] {
+  if {[[$inst getMaster] getName] eq "psf_part"} {
+    lappend parts $inst
+  }
+}
+set part_box [[lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $parts] 0] getBBox]
+set part_width [expr {[$part_box dx] / double($dbu)}]
+set part_top [expr {[$part_box yMax] / double($dbu)}]
+set part_pitch [expr {$part_width + $plan(channel)}]
+set rail_strap_width 4.0
+set rail_strap_spacing 4.0
+set rail_strap_count [expr {round($part_pitch / 50.4)}]
+set rail_strap_pitch [expr {round($part_pitch / $rail_strap_count * 100.0) / 100.0}]
+set channel_centre [expr {$part_width + $plan(channel) / 2.0}]
+set rail_strap_offset [expr {fmod($channel_centre - ($rail_strap_width + $rail_strap_spacing) / 2.0, \
+  $rail_strap_pitch)}]
+
+# TopMetal2 pairs of 8 um keep 6 um apart, over the 5 um that the kit wants
+# between wide TopMetal2 lines running side by side. The first pair lies in
+# the access band under u_rbuf. A narrower pair inside the rows of the
+# north band feeds the port buffers there.
+set strap_width 8.0
+set strap_spacing 6.0
+set strap_pitch 75.6
+set band_width 3.0
+set band_spacing 2.0
+set band_offset [expr {$die_height - 2 * $band_width - $band_spacing - 2.5}]
+set main_count [expr {int(floor(($part_top - 2 * $strap_width - $strap_spacing - 4.0) / $strap_pitch)) + 1}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width -spacing $rail_strap_spacing \
+  -pitch $rail_strap_pitch -offset $rail_strap_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset 4.0 -number_of_straps $main_count
+add_pdn_stripe -grid core -layer TopMetal2 -width $band_width -spacing $band_spacing \
+  -pitch [expr {2 * ($band_width + $band_spacing)}] -offset $band_offset -number_of_straps 1
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# result buffer
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -spacing 2.0 -pitch 40.32 -offset 5.04
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+# partitions
+# Their TopMetal1 straps are their supply pins, joined by vias from the
+# TopMetal2 straps that cross them.
+define_pdn_grid -name partitions -macro -cells {psf_part} -voltage_domains CORE \
+  -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen -dont_add_pins
+
+# supply taps
+# Each rail is fed at three points on each long edge, at one sixth, one
+# half and five sixths of the width, on the TopMetal2 strap of its net
+# nearest to that edge.
+set tap_length 20.0
+set layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$box dx] > [$box dy]} {
+        lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set south [lindex [lsort -integer -index 0 $straps] 0]
+  set north [lindex [lsort -integer -index 0 $straps] end]
+  foreach strap [list $south $north] {
+    lassign $strap y1 y2 x1 x2
+    foreach share {1 3 5} {
+      set centre [expr {round($die_width * $share / 6.0 * $dbu)}]
+      set half [expr {round($tap_length / 2.0 * $dbu)}]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer [expr {$centre - $half}] $y1 [expr {$centre + $half}] $y2
+      $pin setPlacementStatus FIRM
+    }
+  }
+  puts "taps: $net_name on straps at y [expr {[lindex $south 0] / 1000.0}] and [expr {[lindex $north 0] / 1000.0}] um"
+}
+
+report_stage_area pdn
+save_stage pdn
