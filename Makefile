@@ -1,0 +1,78 @@
+# Pulse-timing back end: synthesis, layout, simulation and sign-off of psf_part and psf_top
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := synth
+
+LEVELS := psf_part psf_top
+
+# design.json fields
+rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+reset_ports = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*[r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])])' designs/$(1).json)
+
+.PHONY: synth place bench test signoff clean
+
+include tools/synth.mk
+-include tools/pnr.mk
+-include tools/sim.mk
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+# The layout include adds its steps here.
+place:
+
+# bench in Verilator, one run for each plusargs entry of the top's design.json
+BENCH_DIR := build/bench
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/psf_top.json"))["clocks"][0]["period_ns"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("designs/psf_top.json"))["bench"]["files"])')
+# The testbench's SRAM models, which sign-off simulates too, can also plant a self-test fault.
+SRAM_MODELS := tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+
+$(BENCH_DIR)/Vpsf_tb: $(call rtl_files,psf_top) $(BENCH_FILES) $(SRAM_MODELS) sim/sg13g2_slgcp_1.v
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+	  --top-module psf_tb -Mdir $(BENCH_DIR) -o Vpsf_tb \
+	  $(SRAM_MODELS) sim/sg13g2_slgcp_1.v $(call rtl_files,psf_top) $(BENCH_FILES) > $(BENCH_DIR).build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR).build.log; exit 1; }
+
+bench: $(BENCH_DIR)/Vpsf_tb
+	status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g' | tr -c 'A-Za-z0-9=_.,\n-' '_'); \
+	  $(BENCH_DIR)/Vpsf_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
+	  printf '%-50s %s\n' "$$name" "$$last"; \
+	  [[ $$last == "BENCH PASS" ]] || status=1; \
+	done < <(python3 -c 'import json; print(*json.load(open("designs/psf_top.json"))["bench"]["plusargs"], sep="\n")'); \
+	exit $$status
+
+# CI: sources and bench at both levels, then each level's constraints on its placed database,
+# or on its netlist where the layout steps are absent, and the placed levels' floorplan and scan targets.
+ifneq ($(wildcard tools/pnr.mk),)
+EARLY_DB_psf_part ?= build/psf_part/place.def
+EARLY_DB_psf_top ?= build/psf_top/place.def
+LAYOUT_CHECKS ?= $(LEVELS)
+endif
+EARLY_DB_psf_part ?= build/psf_part/synth.v
+EARLY_DB_psf_top ?= build/psf_top/synth.v
+LAYOUT_CHECKS ?=
+
+test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top)
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/ci/$$level || status=1; \
+	done; \
+	signoff run signoff/psf_part.toml --early $(EARLY_DB_psf_part) || status=1; \
+	signoff run signoff/psf_top.toml --early $(EARLY_DB_psf_top) || status=1; \
+	for level in $(LAYOUT_CHECKS); do \
+	  python3 scripts/check_floorplan.py $$level || status=1; \
+	done; \
+	exit $$status
+
+# full sign-off of both levels, the partition first
+signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_top/final.def build/psf_top/final.gds
+	signoff run signoff/psf_part.toml
+	signoff run signoff/psf_top.toml
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(BENCH_DIR) $(BENCH_DIR).build.log build/ci build/signoff
