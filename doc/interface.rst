@@ -26,9 +26,9 @@ ring_rst_n         in   1      ring_clk  ring reset, released through the partit
                                          synchronizer
 test_mode          in   1      static    bypasses the reset synchronizers
 scan_en            in   1      clk       scan shift enable, also the clock gates' test enable
-scan_in            in   12     clk       ``PART_SCAN_CHAINS`` chains, core chains first, the
+scan_in            in   14     clk       ``PART_SCAN_CHAINS`` chains, core chains first, the
                                          ``ring_clk`` chain last
-scan_out           out  12     clk       as ``scan_in``, tied low until insertion
+scan_out           out  14     clk       as ``scan_in``, tied low until insertion
 part_id            in   2      static    partition number K, upper bits of the result's pad
 in_data            in   64     clk       window beats
 in_valid           in   1      clk
@@ -58,8 +58,8 @@ clk                in   1                core clock
 rst_n              in   1      clk       core reset of the top and all partitions
 scan_en            in   1      clk       scan shift enable
 test_mode          in   1      static    bypasses the reset synchronizers
-scan_in            in   52     clk       ``ALL_SCAN_CHAINS`` chains
-scan_out           out  52     clk       tied low until insertion
+scan_in            in   60     clk       ``ALL_SCAN_CHAINS`` chains
+scan_out           out  60     clk       tied low until insertion
 digK_data          in   64     clk       window beats for ``u_partK`` (K = 0 to 3)
 digK_valid         in   1      clk
 digK_ready         out  1      clk
@@ -83,7 +83,7 @@ tdo_en             out  1      tck       high only in Shift-IR and Shift-DR, cha
 
 ``scan_in`` and ``scan_out`` of the top hold the top's own chains in bits [3:0] (core chains
 first, the ``ring_clk`` chain in bit 3), followed by the chains of ``u_part0`` to ``u_part3``,
-12 bits each, starting at bit 4 + 12K. The widths follow the chain counts in ``psf_pkg``, which
+14 bits each, starting at bit 4 + 14K. The widths follow the chain counts in ``psf_pkg``, which
 are set after the first synthesis.
 
 Windows

@@ -28,8 +28,10 @@ its budgets and its floorplan.
 Throughput
 ----------
 
-The sizing parameter is the number of fit lanes ``LANES`` (L) in ``psf_pkg``. It is 8, and 4
-is the only other legal value. One lane handles one template phase.
+The sizing parameter is the number of fit lanes ``LANES`` (L) in ``psf_pkg``. Its legal values
+are 4 and 8, and it is set to 4, the value whose partition comes nearest the size estimate of
+28,000 cells (32,850 cells at four lanes against 44,096 at eight). At eight lanes one lane
+handles one template phase; at four, each lane handles two phases in two halves of the pass.
 
 ===========================================  ===================  ===================
 figure                                       L = 8                L = 4
@@ -365,15 +367,15 @@ The scan ports are declared in the RTL with their outputs tied low until inserti
 figure                           value      note
 ===============================  =========  ==============================================
 flops per chain                  600 max    560 planned, leaving room for ECOs
-partition core chains            11         provisional, ``PART_CORE_CHAINS`` in psf_pkg
+partition core chains            13         ``PART_CORE_CHAINS``, 6,962 clk flops
 partition ring_clk chains        1
-top core chains                  3          provisional, ``TOP_CORE_CHAINS`` in psf_pkg
+top core chains                  3          ``TOP_CORE_CHAINS``, 1,325 clk flops
 top ring_clk chains              1
 shift clock                      40 ns
 ===============================  =========  ==============================================
 
-The chain counts are set after the first synthesis from the flop counts (chains = flops / 560,
-rounded up), and ``psf_pkg`` is updated with them.
+The chain counts come from the first synthesis (chains = flops / 560, rounded up): 13 partition
+chains of at most 536 flops and 3 top chains of at most 442.
 
 Memory BIST
 ~~~~~~~~~~~
