@@ -67,6 +67,9 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top)
 	for level in $(LAYOUT_CHECKS); do \
 	  python3 scripts/check_floorplan.py $$level || status=1; \
 	done; \
+	if [[ -n "$(wildcard tools/sim.mk)" ]]; then \
+	  $(MAKE) --no-print-directory sim xcheck || status=1; \
+	fi; \
 	exit $$status
 
 # full sign-off of both levels, the partition first
