@@ -62,7 +62,7 @@ second review of the interface and floorplan details added after the first.
      - risk
      - ``done`` rises after every fail bit is final, and fail bits are captured as data
        qualified by the synchronized done.
-     - bench run test=mbist (fault planted at the last read of the last element)
+     - bench run test=mbist_fault (fault planted at the last read of the last element)
    * - B1
      - All logic in a column beside the macros needs 85% row density, and eight lanes need about
        1,230 um of band under a 784 um pin edge.
