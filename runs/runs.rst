@@ -28,3 +28,4 @@ Records
 - ``2026-12-24-lanes.rst``: first synthesis at eight and four lanes, and the lane count.
 - ``2026-12-24-placement.rst``: first placements of both levels, the reset net and the
   self-test request path, and the repair that closed placed timing.
+- ``2026-12-24-own-checks.rst``: the project's own checks, each failing once on a bad input.
