@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=clean",
       "+test=workload",
-      "+test=walk",
+      
       "+test=burst",
       "+test=results",
       "+test=reset",

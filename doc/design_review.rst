@@ -21,7 +21,8 @@ second review of the interface and floorplan details added after the first.
        walk.
      - misses a target
      - Amplitude bytes 248 to 255 take bin 31 without interpolation. Odd bins take two reads.
-     - bench run test=walk (amplitude bytes 247 to 255 and odd bins on pads 3 and 15)
+     - bench run test=mixed, which streams the walk set (amplitude bytes 247 to 255 and odd
+       bins on pads 3 and 15); test=walk runs it alone
    * - O2
      - A burst of 128 windows into an empty partition holds the single port of ``u_wbuf`` for
        512 cycles, so the loader starves and the engine falls to about 32 cycles a result.

@@ -21,7 +21,7 @@ DEFAULT_OUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__fil
                            "tests", "cases")
 
 NOISE_SIGMA = 2.0
-PULSE_START = 1.0
+PULSE_START = -0.5
 UNDERSHOOT = 0.12
 WALK_TARGETS = [8, 15, 16, 23, 24, 31, 88, 95, 120, 127, 128, 135, 232, 239, 240, 246] \
     + list(range(247, 256))

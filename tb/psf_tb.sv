@@ -1256,12 +1256,39 @@ module psf_tb;
   endtask
 
   task automatic test_mixed();
+    logic [63:0] loaded [logic [18:0]];
+    logic [63:0] value;
     load_set("mixed");
     load_config(1'b1);
     for (int k = 0; k < 4; k++)
       dig_gap_percent[k] = 30;
     res_ready_percent = 60;
+
+    // Tables of pad 7, which no window uses, are loaded while the engines run. The fits on
+    // pads 3 and 15 must stay exact, and the loaded words must read back.
+    for (int n = 1; n <= 4; n++)
+      for (int p = 0; p < 8; p++) begin
+        logic [15:0] address;
+        address = 16'h0000 | (16'd7 << 5) | 16'(p);
+        loaded[{n[2:0], address}] = {$urandom, $urandom};
+        void'(ring_request(n[2:0], OP_MEM_WRITE, address, loaded[{n[2:0], address}]));
+        address = 16'h0400 | (16'd7 << 5) | (16'd1 << 4) | 16'(p);
+        loaded[{n[2:0], address}] = {$urandom, $urandom};
+        void'(ring_request(n[2:0], OP_MEM_WRITE, address, loaded[{n[2:0], address}]));
+        address = 16'h0800 | (16'd7 << 4) | 16'(p);
+        loaded[{n[2:0], address}] = {32'h0, $urandom};
+        void'(ring_request(n[2:0], OP_MEM_WRITE, address, loaded[{n[2:0], address}]));
+      end
     stream_set(2);
+    ring_wait_idle();
+    foreach (loaded[key]) begin
+      if (key[3:0] != 4'd0 && key[3:0] != 4'd5)
+        continue;
+      mem_read(key[18:16], key[15:0], value);
+      if (value !== loaded[key])
+        fail($sformatf("node %0d memory word %h loaded during traffic reads %h, written %h",
+                       key[18:16], key[15:0], value, loaded[key]));
+    end
 
     // the walk set, on the same configuration
     load_set("walk");
@@ -1583,6 +1610,34 @@ module psf_tb;
     if (lost || !back.header[0] || back.data[15:0] !== shadow[4][REG_SWITCH + 13][15:0])
       fail($sformatf("ring: collect after two reads gives DONE %b data %h, the second read is %h",
                      back.header[0], back.data, shadow[4][REG_SWITCH + 13]));
+
+    // ring_rst_n drops read data that was never collected, at every node
+    ring_settle();
+    tags.delete();
+    for (int n = 0; n <= 4; n++)
+      tags.push_back(ring_raw(n[2:0], OP_REG_READ, 16'h0, 64'h0));
+    foreach (tags[i])
+      ring_raw_wait(tags[i], back, lost);
+    ring_cycles(NODE_SPACING);
+    ring_tolerant = 1'b1;
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS / 2.0);
+    ring_rst_n = 1'b1;
+    ring_cycles(NODE_SPACING);
+    ring_tolerant = 1'b0;
+    tags.delete();
+    for (int n = 0; n <= 4; n++)
+      tags.push_back(ring_raw(n[2:0], OP_COLLECT, 16'h0, 64'h0));
+    foreach (tags[i]) begin
+      ring_raw_wait(tags[i], back, lost);
+      if (lost || back.header[0])
+        fail($sformatf("ring: collect at node %0d after ring_rst_n came back with DONE", i));
+    end
+    tags.delete();
 
     // frames to nodes whose core is in reset are refused
     ring_settle();
