@@ -60,8 +60,13 @@ LAYOUT_CHECKS ?=
 test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/ci/$$level || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level \
+	    > build/ci.$$level.log 2>&1 & \
 	done; \
+	for level in $(LEVELS); do \
+	  wait -n || status=1; \
+	done; \
+	cat build/ci.psf_part.log build/ci.psf_top.log; \
 	signoff run signoff/psf_part.toml --early $(EARLY_DB_psf_part) || status=1; \
 	signoff run signoff/psf_top.toml --early $(EARLY_DB_psf_top) || status=1; \
 	for level in $(LAYOUT_CHECKS); do \

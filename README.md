@@ -51,7 +51,8 @@ Closed:
   (`tests/cases/`).
 - The full RTL of both levels, one module per file in `rtl/`, with `LANES` = 4 (see
   `runs/2026-12-24-lanes.rst`).
-- The self-checking testbench (`tb/psf_tb.sv`): eleven runs, all passing on the RTL.
+- The self-checking testbench (`tb/psf_tb.sv`): ten runs, all passing on the RTL in Verilator and
+  in the four-state simulator, and the four-state reset check (`tb/psf_xcheck_tb.sv`).
 - Constraints by mode (`constraints/`), synthesis, floorplan, power grid, scan insertion,
   spare clusters and placement of both levels, and the floorplan check.
 
