@@ -60,7 +60,7 @@ Open:
 
 - Clock trees, global and detailed routing, antenna repair, decap, fill, the merged GDS and the
   partition's routed views.
-- A whole `signoff run` at each level; mutants and coverage in CI; gate-level simulation.
+- A whole `signoff run` at each level; coverage in CI (it passes at the top when run alone); the partition's mutants (23 of 30, pending); gate-level simulation.
 - The project's own checks that `make signoff` is to run: flat timing across the hierarchy,
   clock insertion and skew over every sink, scan shift through every chain, the four-state
   reset simulation, the strict antenna deck, TopMetal2 spacing on the final layout, and the
@@ -76,7 +76,7 @@ Open:
 | `make place` | floorplan, power grid, scan, spares and placement of both levels |
 | `make abstract pictures` | the partition's views for the top, and the layout pictures |
 | `make bench` | the testbench's runs in Verilator |
-| `make test` | the CI test: the sign-off command's `lock`, `design` and `bench` checks and its early constraint checks on each placed level, then `scripts/check_floorplan.py` |
+| `make test` | the CI test: the sign-off command's `lock`, `design`, `bench` and `mutants` checks and its early constraint checks on each placed level, `scripts/check_floorplan.py`, the four-state runs and the reset X check |
 | `make signoff` | the whole sign-off of both levels (needs the routed layouts, not yet built) |
 
 `make test` is the test command, and `.ci/run` calls it. The tools that the project needs are
