@@ -1,12 +1,16 @@
-# Views of the placed partition for the top: the LEF abstract, or the
+# Views of the routed partition for the top: the LEF abstract, or the
 # timing model of one corner
 source [file dirname [info script]]/common.tcl
 
 if {$::env(ABSTRACT_VIEW) eq "lef"} {
-  read_db $results/place.odb
+  read_db $results/final.odb
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 } else {
-  load_stage place
-  estimate_parasitics -placement
+  # The model takes the tree's latency, so clocks are propagated and the
+  # port delays count from the registers' mean arrival.
+  set ::clock_tree_built 1
+  load_stage final
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  report_clock_latency
   write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 }

@@ -1,0 +1,104 @@
+# Setup shared by the stages after placement at both levels
+
+# Timing repair sees the slow and the fast corner together, so that setup is
+# repaired at the one and hold at the other.
+set repair_corners {slow fast}
+
+# Hold into the memories' inputs needs about 0.1 ns over the constraints.
+set hold_margin 0.1
+
+# clock tree cells and leaf size
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster 8
+
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+
+proc read_corner_views {corners} {
+  global platform_dir sram_masters stdcell_corner sram_corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner [sram_view $master _$sram_corner($corner).lib]
+    }
+    set key ADDITIONAL_[string toupper $corner]_LIBS
+    if {[info exists ::env($key)]} {
+      foreach file $::env($key) {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+}
+
+# Database of an earlier stage with both repair corners loaded
+proc load_stage_corners {stage} {
+  global results repair_corners
+  read_corner_views $repair_corners
+  read_db $results/$stage.odb
+  if {[info exists ::env(SDC_FILE)] && [file exists $::env(SDC_FILE)]} {
+    read_sdc $::env(SDC_FILE)
+  }
+  set_wire_parasitics
+}
+
+# The constraints count port delays from the registers' mean clock arrival
+# once the tree stands, so they are read again behind it.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
+proc set_supply_connections {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc report_stage_timing {stage} {
+  global repair_corners
+  puts "$stage: timing"
+  foreach corner $repair_corners {
+    puts [format "%s: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min]]
+  }
+  report_clock_latency
+  report_clock_skew
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Decap in the free sites, at least the given share of the rows' area
+proc insert_decap_share {share} {
+  global decap_cells
+  set block [ord::get_db_block]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [$box dx] / 1000.0 * [$box dy] / 1000.0}]
+  }
+  # Each cell is weighed by its area, so that the target is an area.
+  set weights {}
+  foreach name $decap_cells {
+    set master [[ord::get_db] findMaster $name]
+    lappend weights $name [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+  }
+  set target [expr {$share * $rows * 1.02}]
+  analyze_power_grid -net VDD
+  insert_decap -target_cap $target -cells $weights
+  set_supply_connections
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+    }
+  }
+  puts [format "decap: %.0f um2, %.2f%% of %.0f um2 of rows" $area [expr {100.0 * $area / $rows}] $rows]
+  return [expr {$area / $rows}]
+}
