@@ -48,17 +48,17 @@ $(PART_DIR)/pdn.odb $(PART_DIR)/pdn.def &: flow/psf_part/pdn.tcl $(PART_DIR)/flo
 $(PART_DIR)/place.odb $(PART_DIR)/place.def &: flow/psf_part/place.tcl flow/spares.tcl $(PART_DIR)/pdn.odb $(PART_CONSTRAINTS)
 	$(call run_stage,psf_part,flow/psf_part/place.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
 
-# Views of the placed partition for the top. Each corner is written in a
+# Views of the routed partition for the top. Each corner is written in a
 # session of its own, from constraints without set_driving_cell, which would
 # otherwise be counted into every arc.
 $(PART_DIR)/abstract/psf_part_func.sdc: $(PART_CONSTRAINTS)
 	@mkdir -p $(@D)
 	for file in constraints/psf_part*.sdc; do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
 
-$(PART_DIR)/psf_part.lef: flow/abstract.tcl $(PART_DIR)/place.odb $(PART_DIR)/abstract/psf_part_func.sdc
+$(PART_DIR)/psf_part.lef: flow/abstract.tcl $(PART_DIR)/final.odb $(PART_DIR)/abstract/psf_part_func.sdc
 	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lef,abstract_lef)
 
-$(PART_DIR)/psf_part_%.lib: flow/abstract.tcl $(PART_DIR)/place.odb $(PART_DIR)/abstract/psf_part_func.sdc
+$(PART_DIR)/psf_part_%.lib: flow/abstract.tcl $(PART_DIR)/final.odb $(PART_DIR)/abstract/psf_part_func.sdc
 	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lib CORNER=$*,abstract_$*)
 
 # top
@@ -86,3 +86,61 @@ doc/layout_%.png: flow/picture.tcl $(BUILD)/%/place.def $(PART_DIR)/psf_part.lef
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(BUILD)/$*/place.def \
 	  ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
+
+# Stages after placement: clock tree, routing, finishing and the GDS. The
+# tree and the repairs read the layout constraints, which leave scan_en free.
+.PHONY: cts route gds
+
+KLAYOUT ?= klayout
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PART_LAYOUT_SDC ?= constraints/psf_part_layout.sdc
+TOP_LAYOUT_SDC ?= constraints/psf_top_layout.sdc
+STAGE_FLOW := flow/common.tcl flow/stages.tcl
+
+cts: $(PART_DIR)/cts.def $(TOP_DIR)/cts.def
+route: $(PART_DIR)/route.def $(TOP_DIR)/route.def
+gds: $(PART_DIR)/final.gds $(PART_DIR)/psf_part.gds $(PART_VIEWS) $(TOP_DIR)/final.gds
+
+# partition
+$(PART_DIR)/cts.odb $(PART_DIR)/cts.def &: flow/psf_part/cts.tcl $(STAGE_FLOW) $(PART_DIR)/place.odb $(PART_CONSTRAINTS)
+	$(call run_stage,psf_part,flow/psf_part/cts.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
+
+$(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(STAGE_FLOW) $(PART_DIR)/cts.odb
+	$(call run_stage,psf_part,flow/psf_part/route.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
+
+$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v &: flow/finish.tcl $(STAGE_FLOW) $(PART_DIR)/route.odb
+	$(call run_stage,psf_part,flow/finish.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC),,finish)
+
+# The kit's cells and memories are merged into the streamed DEF, and at the
+# top the partition's own GDS as well.
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+# $(1) block, $(2) extra LEF views, $(3) GDS of hardened blocks
+define stream_gds
+	$(KLAYOUT) -b -r flow/stream_gds.py -rd def=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(abspath $(CELL_LEFS) $(2))" -rd cells="$(CELL_GDS)" -rd blocks="$(3)" \
+	  -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/stream.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/stream.log; exit 1; }
+endef
+
+$(PART_DIR)/final.gds: flow/stream_gds.py $(PART_DIR)/final.def
+	$(call stream_gds,psf_part)
+
+$(PART_DIR)/psf_part.gds: $(PART_DIR)/final.gds
+	cp $< $@
+
+# top
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(STAGE_FLOW) $(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(PART_VIEWS)
+	$(call run_stage,psf_top,flow/psf_top/cts.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
+
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(STAGE_FLOW) $(TOP_DIR)/cts.odb
+	$(call run_stage,psf_top,flow/psf_top/route.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/finish.tcl $(STAGE_FLOW) $(TOP_DIR)/route.odb
+	$(call run_stage,psf_top,flow/finish.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS),finish)
+
+$(TOP_DIR)/final.gds: flow/stream_gds.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
+	$(call stream_gds,psf_top,$(PART_DIR)/psf_part.lef,$(PART_DIR)/psf_part.gds)
