@@ -10,4 +10,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Self-test: the flops are reset through psf_reset_sync.
 set_case_analysis 0 [get_ports test_mode]
 
+# reset spread
+set reset_spread_ns 5.0
+set ring_reset_spread_ns 10.0
+
 source [file join [file dirname [info script]] psf_top.sdc]
