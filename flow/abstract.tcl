@@ -12,5 +12,18 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
   load_stage final
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   report_clock_latency
+
+  # The top aims its own registers at the partition's mean register latency,
+  # which the model's clock tree arcs don't give.
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set file [open $results/${design}_${corner}_latency.txt w]
+  puts $file [format "%.4f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  close $file
+
   write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 }

@@ -12,9 +12,11 @@ set_supply_connections
 check_placement
 
 # metal fill
-# Fill goes into the database ahead of extraction, by the kit's rules.
-if {[catch {density_fill -rules $platform_dir/fill.json} message]} {
-  puts "finish: metal fill failed: $message"
+# Fill goes into the database ahead of extraction. The shapes and spaces are
+# closer than the flow's defaults, within the kit's filler rules, since
+# the global density of Metal1 to Metal5 must reach 35%.
+if {[catch {density_fill -rules $flow_dir/fill.json} message]} {
+  error "finish: metal fill failed: $message"
 }
 
 # TopMetal2 over the partition belongs to the top, whose straps and fill
@@ -35,7 +37,9 @@ write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
 
+# The parasitics also go to flat timing across the hierarchy.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

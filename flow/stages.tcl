@@ -102,3 +102,67 @@ proc insert_decap_share {share} {
   puts [format "decap: %.0f um2, %.2f%% of %.0f um2 of rows" $area [expr {100.0 * $area / $rows}] $rows]
   return [expr {$area / $rows}]
 }
+
+# Memory clocks ahead of their registers
+# The tree builder balances a memory's clock pin with the registers, which
+# leaves its read path without the 0.2 to 0.4 ns lead it needs. A memory
+# outside that window is moved up its own branch of the tree, buffer by
+# buffer, to the net whose arrival comes closest to the middle of the window.
+proc lead_memory_clocks {lead_min lead_max {parasitics -placement}} {
+  set target [expr {($lead_min + $lead_max) / 2.0}]
+  foreach inst [block_instances] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock_iterm [$inst findITerm A_CLK]
+    set arrivals {}
+    foreach endpoint [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $arrivals]} {
+      error "lead_memory_clocks: no registers behind $name"
+    }
+    set arrivals [lsort -real $arrivals]
+    set registers [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set lead [expr {$registers - $arrival}]
+    if {$lead >= $lead_min && $lead <= $lead_max} {
+      puts [format "memory clock %s: lead %.3f ns kept" $name $lead]
+      continue
+    }
+
+    # Walk up through the buffers of the branch.
+    set best ""
+    set best_error [expr {abs($lead - $target)}]
+    set net [$clock_iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+      set candidate [expr {$registers - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+      if {abs($candidate - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($candidate - $target)}]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "memory clock %s: lead %.3f ns, no better net on its branch" $name $lead]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    estimate_parasitics $parasitics
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    puts [format "memory clock %s: lead %.3f ns, now %.3f ns from %s" $name $lead \
+      [expr {$registers - $arrival}] [$best getName]]
+  }
+}

@@ -19,6 +19,13 @@ repair_design
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew 0.3
 read_constraints_after_tree
 
+# memory clocks
+# Each memory's clock should land 0.2 to 0.4 ns ahead of its registers. The
+# window here is narrower, since routing moves the arrivals by some 20 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lead_memory_clocks 0.25 0.35
+
 # timing repair
 estimate_parasitics -placement
 repair_design

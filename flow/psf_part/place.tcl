@@ -1,4 +1,5 @@
-# Partition placement: global placement, scan chains, spare clusters, legal placement
+# Partition placement: global placement, scan chains, port buffers, spare clusters,
+# legal placement
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
@@ -14,6 +15,10 @@ global_placement -timing_driven -density 0.68
 # The last scan bit is the ring_clk chain, the others are clk chains.
 set ports [own_scan_ports]
 scan_stitch [list clk [lrange $ports 0 end-1] ring_clk [lrange $ports end end]]
+
+# port buffers
+# They come after the chains, so that the scan ports get theirs too.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # spare clusters
 add_spare_clusters

@@ -33,6 +33,15 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement
+
+# memory clocks on the global routes
+# The leads are measured again on the routes' parasitics, which move them by
+# up to 0.1 ns from the estimates behind the tree.
+estimate_parasitics -global_routing
+global_route -start_incremental
+lead_memory_clocks 0.25 0.35 -global_routing
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_stage_timing global_route_repaired
 report_wire_length -global_route -summary
