@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level (its DEF) and the layout settings to the floorplan and scan targets."""
+"""Hold a placed or finished level (its DEF) and the layout settings to the floorplan and scan targets."""
 
 import argparse
 import math
@@ -25,9 +25,11 @@ CHANNEL_LIMIT = 30.0
 NORTH_BAND = 15.0
 SPARE_REACH = 150.0
 SPARE_SHARE = 1.0
+DECAP_SHARE = 5.0
 WIDE_TM2 = 5.0
 WIDE_TM2_SPACING = 5.0
 WIDE_TM2_RUN = 50.0
+PHYSICAL_ONLY = re.compile(r"_(fill|decap|antennanp)_")
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])stage1($|[\[\]$_.])")
 
 # macros: master, wrapper, orientation (N is R0, pins south; FS is MX, pins north)
@@ -420,8 +422,11 @@ def check_spares(report, level, design, sizes, boxes):
             box = design.box(name, sizes)
             clusters.setdefault(match.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     cells = sum(len(v) for v in clusters.values()) - len(clusters)
-    share = 100.0 * cells / max(len(design.components), 1)
-    report.item(share >= SPARE_SHARE, "spare share", f"{len(clusters)} clusters, {cells} cells, {share:.2f}% of instances")
+    # Filler, decap and diodes are physical cells, not instances of the logic.
+    logic = [name for name, entry in design.components.items() if not PHYSICAL_ONLY.search(entry["master"])]
+    share = 100.0 * cells / max(len(logic), 1)
+    report.item(share >= SPARE_SHARE, "spare share",
+                f"{len(clusters)} clusters, {cells} cells, {share:.2f}% of {len(logic)} logic instances")
     if not clusters:
         return
     centres = [(sum(x for x, _ in v) / len(v), sum(y for _, y in v) / len(v)) for v in clusters.values()]
@@ -445,12 +450,21 @@ def check_spares(report, level, design, sizes, boxes):
                 f"farthest point {worst[0]:.0f} um from a cluster at ({worst[1][0]:.0f}, {worst[1][1]:.0f})")
 
 
+def check_decap(report, design, sizes):
+    rows = sum((r[2] - r[0]) * (r[3] - r[1]) for r in design.rows)
+    area = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1]
+               for entry in design.components.values() if "_decap_" in entry["master"])
+    share = 100.0 * area / rows
+    report.item(share >= DECAP_SHARE, "decap share", f"{area:.0f} um2, {share:.2f}% of {rows:.0f} um2 of rows (at least {DECAP_SHARE}%)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(MEMORIES))
     parser.add_argument("--def", dest="def_file", help="placed DEF (default build/LEVEL/place.def)")
     parser.add_argument("--floorplan", help="floorplan DEF for the starting utilization (default beside the placed one)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the partition's abstract")
+    parser.add_argument("--final", action="store_true", help="the DEF is a finished layout, which must hold its decap")
     args = parser.parse_args()
 
     placed_path = Path(args.def_file or ROOT / "build" / args.level / "place.def")
@@ -478,6 +492,8 @@ def main():
         check_wide_straps(report, placed)
     check_chains(report, args.level, placed)
     check_spares(report, args.level, placed, sizes, boxes)
+    if args.final:
+        check_decap(report, placed, sizes)
     print(f"{args.level}: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     return 1 if report.failed else 0
 
