@@ -139,17 +139,16 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the reset pins drive the flops directly while the tester holds them"
 
-# Supply taps on TopMetal2 at one sixth, one half and five sixths of each long edge.
-# The die here is the estimate of 4530 x 2265 um; each point moves onto its rail's strap
-# once the floorplan and the grid are fixed.
+# Supply taps on TopMetal2 at one sixth, one half and five sixths of each long edge of the
+# 4221.60 x 2109.24 um die, each on its rail's strap nearest to that edge: the supply pins of the top's layout.
 [power]
 sources.VDD = [
-  ["TopMetal2", 755.0, 10.0], ["TopMetal2", 2265.0, 10.0], ["TopMetal2", 3775.0, 10.0],
-  ["TopMetal2", 755.0, 2255.0], ["TopMetal2", 2265.0, 2255.0], ["TopMetal2", 3775.0, 2255.0],
+  ["TopMetal2", 703.6, 4.0], ["TopMetal2", 2110.8, 4.0], ["TopMetal2", 3518.0, 4.0],
+  ["TopMetal2", 703.6, 2098.74], ["TopMetal2", 2110.8, 2098.74], ["TopMetal2", 3518.0, 2098.74],
 ]
 sources.VSS = [
-  ["TopMetal2", 755.0, 10.0], ["TopMetal2", 2265.0, 10.0], ["TopMetal2", 3775.0, 10.0],
-  ["TopMetal2", 755.0, 2255.0], ["TopMetal2", 2265.0, 2255.0], ["TopMetal2", 3775.0, 2255.0],
+  ["TopMetal2", 703.6, 18.0], ["TopMetal2", 2110.8, 18.0], ["TopMetal2", 3518.0, 18.0],
+  ["TopMetal2", 703.6, 2103.74], ["TopMetal2", 2110.8, 2103.74], ["TopMetal2", 3518.0, 2103.74],
 ]
 
 # top ring node
