@@ -62,7 +62,7 @@ $(PART_DIR)/psf_part_%.lib: flow/abstract.tcl $(PART_DIR)/final.odb $(PART_DIR)/
 	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lib CORNER=$*,abstract_$*)
 
 # top
-TOP_VARS = ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef \
+TOP_VARS = ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef PART_LATENCY=$(PART_DIR)/psf_part_slow_latency.txt \
   ADDITIONAL_SLOW_LIBS=$(PART_DIR)/psf_part_slow.lib \
   ADDITIONAL_TYP_LIBS=$(PART_DIR)/psf_part_typ.lib \
   ADDITIONAL_FAST_LIBS=$(PART_DIR)/psf_part_fast.lib
@@ -108,7 +108,7 @@ $(PART_DIR)/cts.odb $(PART_DIR)/cts.def &: flow/psf_part/cts.tcl $(STAGE_FLOW) $
 $(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(STAGE_FLOW) $(PART_DIR)/cts.odb
 	$(call run_stage,psf_part,flow/psf_part/route.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
 
-$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v &: flow/finish.tcl $(STAGE_FLOW) $(PART_DIR)/route.odb
+$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl $(STAGE_FLOW) $(PART_DIR)/route.odb
 	$(call run_stage,psf_part,flow/finish.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC),,finish)
 
 # The kit's cells and memories are merged into the streamed DEF, and at the
@@ -139,8 +139,27 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(STAGE_FLOW) $(TO
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(STAGE_FLOW) $(TOP_DIR)/cts.odb
 	$(call run_stage,psf_top,flow/psf_top/route.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/finish.tcl $(STAGE_FLOW) $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl $(STAGE_FLOW) $(TOP_DIR)/route.odb
 	$(call run_stage,psf_top,flow/finish.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS),finish)
 
 $(TOP_DIR)/final.gds: flow/stream_gds.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
 	$(call stream_gds,psf_top,$(PART_DIR)/psf_part.lef,$(PART_DIR)/psf_part.gds)
+
+# Flat timing of the whole top, one corner a session, with each level's own
+# parasitics, and the clk budgets over every sink
+FLAT_DIR := $(BUILD)/flat
+FLAT_CORNERS := slow fast
+FLAT_INPUTS := flow/flat_timing.tcl $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.spef \
+  $(wildcard constraints/psf_top*.sdc)
+
+.PHONY: flat-timing
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner).txt)
+	python3 scripts/check_clock.py --reports $(FLAT_DIR)
+
+$(FLAT_DIR)/%.txt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	env DESIGN_NAME=psf_top RESULTS_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) CORNER=$* \
+	  MODES="func shift bist" PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  PART_SPEF=$(PART_DIR)/final.spef TOP_SPEF=$(TOP_DIR)/final.spef FLAT_REPORT=$@.part \
+	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_DIR)/$*.log flow/flat_timing.tcl
+	mv $@.part $@
