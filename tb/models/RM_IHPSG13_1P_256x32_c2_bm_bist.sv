@@ -32,11 +32,29 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   string fault_names;
   bit fault_here;
 
+  // Each dot-separated piece of a name must appear in the path in the same order, so that a name
+  // still matches where a flattened netlist has added prefixes to its instances.
   function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+    int from;
+    int start;
+    from = 0;
+    start = 0;
+    for (int i = 0; i <= part.len(); i++)
+      if (i == part.len() || part.getc(i) == ".") begin
+        string piece;
+        bit found;
+        piece = part.substr(start, i - 1);
+        found = 1'b0;
+        for (int j = from; j + piece.len() <= text.len() && !found; j++)
+          if (text.substr(j, j + piece.len() - 1) == piece) begin
+            found = 1'b1;
+            from = j + piece.len();
+          end
+        if (!found)
+          return 1'b0;
+        start = i + 1;
+      end
+    return 1'b1;
   endfunction
 
   initial begin
