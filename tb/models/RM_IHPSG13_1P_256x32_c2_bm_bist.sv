@@ -132,4 +132,15 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     bist_men_before <= A_BIST_MEN;
   end
 
+  // Each port's memory enable comes only with a read or a write, so that an idle port draws no
+  // access current. Checked once armed.
+  always @(posedge A_CLK) begin
+    if (armed) begin
+      assert (A_MEN !== 1'b1 || A_REN === 1'b1 || A_WEN === 1'b1)
+        else $error("%m: A_MEN high with neither A_REN nor A_WEN");
+      assert (A_BIST_MEN !== 1'b1 || A_BIST_REN === 1'b1 || A_BIST_WEN === 1'b1)
+        else $error("%m: A_BIST_MEN high with neither A_BIST_REN nor A_BIST_WEN");
+    end
+  end
+
 endmodule
