@@ -9,16 +9,19 @@
         "datatype": 22,
         "width": [
           5.0,
+          4.0,
           3.0,
           2.0,
+          1.5,
           1.0
         ],
         "height": [
           2.0,
+          1.5,
           1.0
         ],
-        "space_to_fill": 0.44,
-        "space_to_non_fill": 0.44
+        "space_to_fill": 0.43,
+        "space_to_non_fill": 0.43
       }
     },
     "Metal2": {
@@ -30,16 +33,19 @@
         "datatype": 22,
         "width": [
           2.0,
+          1.5,
           1.0
         ],
         "height": [
           5.0,
+          4.0,
           3.0,
           2.0,
+          1.5,
           1.0
         ],
-        "space_to_fill": 0.44,
-        "space_to_non_fill": 0.44
+        "space_to_fill": 0.43,
+        "space_to_non_fill": 0.43
       }
     },
     "Metal3": {
@@ -51,16 +57,19 @@
         "datatype": 22,
         "width": [
           5.0,
+          4.0,
           3.0,
           2.0,
+          1.5,
           1.0
         ],
         "height": [
           2.0,
+          1.5,
           1.0
         ],
-        "space_to_fill": 0.44,
-        "space_to_non_fill": 0.44
+        "space_to_fill": 0.43,
+        "space_to_non_fill": 0.43
       }
     },
     "Metal4": {
@@ -72,16 +81,19 @@
         "datatype": 22,
         "width": [
           2.0,
+          1.5,
           1.0
         ],
         "height": [
           5.0,
+          4.0,
           3.0,
           2.0,
+          1.5,
           1.0
         ],
-        "space_to_fill": 0.44,
-        "space_to_non_fill": 0.44
+        "space_to_fill": 0.43,
+        "space_to_non_fill": 0.43
       }
     },
     "Metal5": {
@@ -93,16 +105,19 @@
         "datatype": 22,
         "width": [
           5.0,
+          4.0,
           3.0,
           2.0,
+          1.5,
           1.0
         ],
         "height": [
           2.0,
+          1.5,
           1.0
         ],
-        "space_to_fill": 0.44,
-        "space_to_non_fill": 0.44
+        "space_to_fill": 0.43,
+        "space_to_non_fill": 0.43
       }
     },
     "TopMetal1": {

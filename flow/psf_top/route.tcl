@@ -161,7 +161,10 @@ report_wire_length -global_route -summary
 
 # decap
 # Decap goes into the free sites now, after the last legal placement, and
-# is joined to the supplies before the detailed route.
+# is joined to the supplies before the detailed route. The top's rows are
+# three quarters empty, and the die's Activ density stays under the kit's
+# 35% with filler cells there, so the top fills most of them with decap.
+set decap_share 0.4
 set decap [insert_decap_share $decap_share]
 if {$decap < $decap_share} {
   puts [format "route: warning: decap only %.2f%% of the rows" [expr {100.0 * $decap}]]
