@@ -108,7 +108,7 @@ $(PART_DIR)/cts.odb $(PART_DIR)/cts.def &: flow/psf_part/cts.tcl $(STAGE_FLOW) $
 $(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(STAGE_FLOW) $(PART_DIR)/cts.odb
 	$(call run_stage,psf_part,flow/psf_part/route.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
 
-$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl $(STAGE_FLOW) $(PART_DIR)/route.odb
+$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(PART_DIR)/route.odb
 	$(call run_stage,psf_part,flow/finish.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC),,finish)
 
 # The kit's cells and memories are merged into the streamed DEF, and at the
@@ -139,7 +139,7 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(STAGE_FLOW) $(TO
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(STAGE_FLOW) $(TOP_DIR)/cts.odb
 	$(call run_stage,psf_top,flow/psf_top/route.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl $(STAGE_FLOW) $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(TOP_DIR)/route.odb
 	$(call run_stage,psf_top,flow/finish.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS),finish)
 
 $(TOP_DIR)/final.gds: flow/stream_gds.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
