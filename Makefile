@@ -15,6 +15,10 @@ reset_ports = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[
 include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/eqcheck.mk
+-include tools/gls_sim.mk
+include mk/gls.mk
+include mk/antenna.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -46,21 +50,24 @@ bench: $(BENCH_DIR)/Vpsf_tb
 	done < <(python3 -c 'import json; print(*json.load(open("designs/psf_top.json"))["bench"]["plusargs"], sep="\n")'); \
 	exit $$status
 
-# CI: sources and bench at both levels, then each level's constraints on its placed database,
-# or on its netlist where the layout steps are absent, and the placed levels' floorplan and scan targets.
+# CI: sources, bench, mutants and coverage at both levels, then the layout of both levels through
+# detailed routing, with each level's constraints on its placed database and the own checks of the
+# routed levels. Without the layout steps, the constraints are judged on the netlists alone.
 ifneq ($(wildcard tools/pnr.mk),)
 EARLY_DB_psf_part ?= build/psf_part/place.def
 EARLY_DB_psf_top ?= build/psf_top/place.def
 LAYOUT_CHECKS ?= $(LEVELS)
+LAYOUT_RESULTS ?= build/psf_part/final.def build/psf_top/final.def
 endif
 EARLY_DB_psf_part ?= build/psf_part/synth.v
 EARLY_DB_psf_top ?= build/psf_top/synth.v
 LAYOUT_CHECKS ?=
+LAYOUT_RESULTS ?=
 
-test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top)
+test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level \
 	    > build/ci.$$level.log 2>&1 & \
 	done; \
 	for level in $(LEVELS); do \
@@ -70,17 +77,38 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top)
 	signoff run signoff/psf_part.toml --early $(EARLY_DB_psf_part) || status=1; \
 	signoff run signoff/psf_top.toml --early $(EARLY_DB_psf_top) || status=1; \
 	for level in $(LAYOUT_CHECKS); do \
-	  python3 scripts/check_floorplan.py $$level || status=1; \
+	  python3 scripts/check_floorplan.py $$level --def build/$$level/final.def --floorplan build/$$level/floorplan.def \
+	    --final || status=1; \
+	  python3 scripts/check_route.py $$level || status=1; \
 	done; \
+	if [[ -n "$(LAYOUT_CHECKS)" ]]; then \
+	  $(MAKE) --no-print-directory flat-timing || status=1; \
+	fi; \
+	if [[ -n "$(wildcard tools/eqcheck.mk)" && -n "$(LAYOUT_CHECKS)" ]]; then \
+	  $(MAKE) --no-print-directory eqcheck || status=1; \
+	fi; \
 	if [[ -n "$(wildcard tools/sim.mk)" ]]; then \
 	  $(MAKE) --no-print-directory sim xcheck || status=1; \
 	fi; \
 	exit $$status
 
-# full sign-off of both levels, the partition first
-signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_top/final.def build/psf_top/final.gds
-	signoff run signoff/psf_part.toml
-	signoff run signoff/psf_top.toml
+# full sign-off of both levels, the partition first, then the project's own checks of the finished
+# layouts: floorplan, scan, spares and decap, routing, flat timing and clk, equivalence, the strict
+# antenna deck, scan shift, self-test and TAP on the routed netlists, and the four-state reset check
+signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds
+	status=0; \
+	signoff run signoff/psf_part.toml --record || status=1; \
+	signoff run signoff/psf_top.toml --record || status=1; \
+	for level in $(LEVELS); do \
+	  python3 scripts/check_floorplan.py $$level --def build/$$level/final.def --floorplan build/$$level/floorplan.def \
+	    --final || status=1; \
+	  python3 scripts/check_route.py $$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory eqcheck || status=1; \
+	$(MAKE) --no-print-directory antenna-check || status=1; \
+	$(MAKE) --no-print-directory scan-sim gls gls-xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(BENCH_DIR) $(BENCH_DIR).build.log build/ci build/signoff
