@@ -1,4 +1,4 @@
-# Picture of a placed level for the documents
+# Picture of a finished level for the documents
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

@@ -22,6 +22,25 @@ global_placement -timing_driven -density 0.5
 set ports [own_scan_ports]
 scan_stitch [list clk [lrange $ports 0 end-1] ring_clk [lrange $ports end end]]
 
+# scan port buffers
+# The top's own chains are stitched after the port buffers went in, so
+# their scan_in and scan_out bits get a buffer each here.
+set block [ord::get_db_block]
+foreach index $ports {
+  foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set net [[$block findBTerm $name] getNet]
+    set cells {}
+    foreach iterm [$net getITerms] {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} [$net getName]] \
+      -buffer_name scan_port_buffer -net_name scan_port_net
+  }
+}
+
 # spare clusters
 # The partitions carry their own clusters, and the plain channels between
 # them hold no logic, so only the north band and the south strip count.
