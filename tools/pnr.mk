@@ -76,14 +76,14 @@ $(TOP_DIR)/pdn.odb $(TOP_DIR)/pdn.def &: flow/psf_top/pdn.tcl $(TOP_DIR)/floorpl
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: flow/psf_top/place.tcl flow/spares.tcl $(TOP_DIR)/pdn.odb $(TOP_CONSTRAINTS)
 	$(call run_stage,psf_top,flow/psf_top/place.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
 
-# pictures of the placed levels
+# pictures of the finished levels
 pictures: doc/layout_psf_part.png doc/layout_psf_top.png
 
 IMAGE_WIDTH_psf_part := 400
 IMAGE_WIDTH_psf_top := 1000
 
-doc/layout_%.png: flow/picture.tcl $(BUILD)/%/place.def $(PART_DIR)/psf_part.lef
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(BUILD)/$*/place.def \
+doc/layout_%.png: flow/picture.tcl $(BUILD)/%/final.def $(PART_DIR)/psf_part.lef
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(BUILD)/$*/final.def \
 	  ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
