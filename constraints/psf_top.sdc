@@ -80,14 +80,15 @@ set_output_delay {*}$ring -min 0.0 [get_ports $ring_scan_out]
 set_max_delay $reset_spread_ns -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
-# Each partition synchronizes rst_n itself, so its pin gets the same bound.
-set_max_delay $reset_spread_ns -ignore_clock_latency -to [get_pins {u_part*/rst_n}]
+# Each partition synchronizes rst_n itself and spends up to 1 ns of the spread behind its pin, so the
+# top keeps the rest up to that pin.
+set_max_delay [expr {$reset_spread_ns - 1.0}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_part*/rst_n}]
 # ring_rst_n is released through its own psf_reset_sync in the ring_clk domain, so it gets the same kind of bound.
 set_max_delay $ring_reset_spread_ns -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no hold relation to any clock.
 set_false_path -hold -from [get_ports ring_rst_n]
-# Each partition synchronizes ring_rst_n itself, so its pin gets the same bound.
-set_max_delay $ring_reset_spread_ns -ignore_clock_latency -to [get_pins {u_part*/ring_rst_n}]
+# Each partition synchronizes ring_rst_n itself, with the same 1 ns kept for it behind its pin.
+set_max_delay [expr {$ring_reset_spread_ns - 1.0}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_part*/ring_rst_n}]
 
 # ring node handshake
 # Requests and held frames cross from ring_clk into clk through psf_sync, and the held data must settle
