@@ -6,19 +6,32 @@ functional constraints. Until the clock tree is built, clocks are ideal and hold
 measured (n/m). Overflow and router DRC are given once a run reaches global or detailed
 routing. Area is the standard-cell area of the level, without macros.
 
-=============  ========  ========  ==============  =======  =======  =====  ========  =====  ============
-run            commit    level     stage           WNS ns   TNS ns   hold   overflow  DRC    area um2
-=============  ========  ========  ==============  =======  =======  =====  ========  =====  ============
-synth-l8       038527e   psf_part  synthesis       -1.045   -124.6   n/m    --        --     732,121
-place-l8       038527e   psf_part  placement       -0.78    -0.94    n/m    --        --     n/r
-place-l8       038527e   psf_top   placement       -0.59    -0.89    n/m    --        --     n/r
-synth-l4       42cee86   psf_part  synthesis       -1.014   n/r      n/m    --        --     592,257
-place-l4-1     42cee86   psf_part  placement       -1.03    -28.07   n/m    --        --     n/r
-place-l4-2     e3267f8   psf_part  placement       +0.15    0.00     n/m    --        --     see record
-place-l4-2     e3267f8   psf_top   placement       +0.33    0.00     n/m    --        --     see record
-=============  ========  ========  ==============  =======  =======  =====  ========  =====  ============
+==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
+run         commit    level     stage           WNS ns  TNS ns  hold    overflow  DRC  area um2
+==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
+synth-l8    038527e   psf_part  synthesis       -1.045  -124.6  n/m     --        --   732,121
+place-l8    038527e   psf_part  placement       -0.78   -0.94   n/m     --        --   n/r
+place-l8    038527e   psf_top   placement       -0.59   -0.89   n/m     --        --   n/r
+synth-l4    42cee86   psf_part  synthesis       -1.014  n/r     n/m     --        --   592,257
+place-l4-1  42cee86   psf_part  placement       -1.03   -28.07  n/m     --        --   n/r
+place-l4-2  e3267f8   psf_part  placement       +0.15   0.00    n/m     --        --   see record
+place-l4-2  e3267f8   psf_top   placement       +0.33   0.00    n/m     --        --   see record
+route-1     abce723   psf_part  detailed route  +0.203  0.00    +0.042  4         0    795,362
+route-1     abce723   psf_top   detailed route  +0.134  0.00    +0.099  90        0    171,695
+route-2     377997f*  psf_part  detailed route  +0.205  0.00    +0.031  n/r       0    n/r
+route-2     377997f*  psf_top   detailed route  -0.213  -30.98  +0.092  n/r       0    n/r
+route-3     377997f   psf_part  detailed route  +0.165  0.00    +0.085  n/r       0    n/r
+route-3     377997f   psf_top   detailed route  +0.485  0.00    +0.047  n/r       0    n/r
+route-4     783dc45   psf_part  detailed route  +0.293  0.00    +0.074  6         0    797,320
+route-4     783dc45   psf_top   detailed route  +0.509  0.00    +0.096  43        0    167,946
+route-5     2b75d73   psf_part  detailed route  +0.293  0.00    +0.074  6         0    797,320
+route-5     2b75d73   psf_top   detailed route  +0.532  0.00    +0.056  55        0    167,542
+==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
-n/r: not recorded by that run. The synthesis slack is with ideal clocks and wires estimated
+n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
+routing, and overflow is what global routing reports after its last pass (tracks, with no edge
+short of tracks); the router then ended with no violation. route-2 ran the flow of commit
+377997f without its ``scan_en`` bound (``*``). The synthesis slack is with ideal clocks and wires estimated
 from fan-out, before any repair; the synthesis tool's own layout estimate for synth-l4 was
 +0.06 ns.
 
@@ -28,4 +41,6 @@ Records
 - ``2026-12-24-lanes.rst``: first synthesis at eight and four lanes, and the lane count.
 - ``2026-12-24-placement.rst``: first placements of both levels, the reset net and the
   self-test request path, and the repair that closed placed timing.
+- ``2026-12-24-routing.rst``: first routed layouts of both levels, the sign-off runs and
+  flat timing that followed, and the fixes between them.
 - ``2026-12-24-own-checks.rst``: the project's own checks, each failing once on a bad input.
