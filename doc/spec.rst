@@ -460,6 +460,41 @@ then reported against 62%. At the estimates it comes out near 57% (0.68 mm2 over
 rows in the strip and the north band), because the strip's height is set by ``u_rbuf`` rather
 than by area.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 42cee86, the last commit that changed ``rtl/``. The outline is fixed
+from the synthesized netlists of that RTL, not from the estimates above. Each partition is sized so that its cells, counted as they will be once every flop is a
+scan flop, and its four macros fill 64% of its core. The die is then four partitions and three
+channels wide, and half as tall as wide. The top's utilization follows from that, since the die
+height leaves a south strip that the top's own logic can't fill.
+
+==========================================  ====================  ===============
+item                                        value                 area
+==========================================  ====================  ===============
+partition cells after scan swap             32,850 cells          695,937 um2
+partition macros                            three 512x64, 256x32  499,796 um2
+partition core at 64.1%                                           1,865,494 um2
+partition outline                           1,040.64 x 1,806.84   1,880,270 um2
+channel between partitions                  19.68 um
+die width, 4 x 1,040.64 + 3 x 19.68         4,221.60 um
+die height, half the width on the row grid  2,109.24 um
+die                                         4,221.60 x 2,109.24   8,904,368 um2
+north band above the partitions             15.12 um
+south strip under the partitions            287.28 um
+top cells and ``u_rbuf``                    5,646 cells           283,299 um2
+top rows                                                          1,083,335 um2
+top utilization at the floorplan            23.0%
+==========================================  ====================  ===============
+
+The partition outline snaps to the kit's site (0.48 um) and row (3.78 um) grids. The partitions
+sit flush against each other's channels, so the die width has no margin of its own. The south
+strip is the die height less the partitions and the north band, and it must hold ``u_rbuf``
+(191.34 um tall) with its 56.7 um access band and a 37.8 um gap to the partitions. At 62% the
+top's cells and ``u_rbuf`` would need 0.46 mm2 of rows, while the strip and the band give 1.08
+mm2, so the top can't reach 62% at this die height. That miss is listed in ``signoff/pending``.
+The die area of 8,904,368 um2 (8.90 mm2) is the figure for the locked limits.
+
 Partition
 ~~~~~~~~~
 
