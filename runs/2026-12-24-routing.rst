@@ -120,3 +120,37 @@ Not done in these runs
 Global routing still reports some overflow after its last pass (6 tracks in the partition, 43
 at the top, no edge short of tracks), and the flow goes on to detailed routing, which ends with
 no violation at both levels. Active fill beyond decap was not added to the GDS.
+
+Third partition sign-off and the top (part-3, route-6, top-2)
+-------------------------------------------------------------
+
+The partition's third run, on the layout of route-5, ended SIGNOFF OPEN: 26 checks passed, and
+the two that didn't are listed in ``signoff/pending``, the mutants (23 of 30) and ``TM2.c``.
+Setup is +0.17 ns, hold +0.056 ns, static IR drop 0.07%, and the gate-level fault-injection run
+now passes on both netlists. The memory models' new check that an enabled port reads or writes
+did not catch the ``walk_men`` mutant after all: the walk port's read enable is the inverse of
+its write enable, so one of the two is always high.
+
+The top's first run (top-1, layout of route-5) found ``scan_out[0]``, ``[1]`` and ``[3]`` driven
+straight from a flop, since the top's chains are stitched after its port buffers. It was stopped
+during its DRC step, so that the partition could be signed off first, which the top's ``lvs`` and
+``levels`` checks need. The top now buffers its own scan ports after stitching. Flat timing of
+that layout then missed recovery at a partition's reset synchronizer by 0.04 ns, because both
+levels had taken the whole 5 ns spread of ``rst_n``; the top now keeps 4 ns up to the partition
+pins (route-6, commit 28d02d1), and flat setup is +0.12 ns.
+
+The top's second run (top-2, layout of route-6) passed setup, hold, electrical, clocks and the
+top's mutants, and failed static IR drop::
+
+  FAIL  ir           0 of 2 items passed, 907 s
+          fail drop/VDD: 1.8185 % (at most 1), 21.8 mV at u_part3 (3696.96, 1190.7)
+          fail drop/VSS: 1.8323 % (at most 1), 22 mV at u_part0 (522.2, 1190.7)
+
+The top-1 run had passed IR while the partition had no passing run of its own, so the
+partitions' current was probably not in it. With the partitions' current, the worst points are
+their pins at mid-height. The six taps a rail sit on the TopMetal2 straps nearest the long edges,
+and the current climbs to the middle of the die only through the partitions' 2.2 um TopMetal1
+pins and one TopMetal1 pair in each channel. A trial with 16 um TopMetal2 straps and 6 um
+TopMetal1 pairs moved the straps so that the partitions lost their connection to VDD
+(PSM-0069), and was dropped. The miss is listed in ``signoff/pending``; the grid needs rework,
+for example TopMetal2 straps that run from edge to edge between the partitions' pins.

@@ -26,12 +26,15 @@ route-4     783dc45   psf_part  detailed route  +0.293  0.00    +0.074  6       
 route-4     783dc45   psf_top   detailed route  +0.509  0.00    +0.096  43        0    167,946
 route-5     2b75d73   psf_part  detailed route  +0.293  0.00    +0.074  6         0    797,320
 route-5     2b75d73   psf_top   detailed route  +0.532  0.00    +0.056  55        0    167,542
+route-6     28d02d1   psf_top   detailed route  +0.509  0.00    +0.074  51        0    167,845
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
 routing, and overflow is what global routing reports after its last pass (tracks, with no edge
 short of tracks); the router then ended with no violation. route-2 ran the flow of commit
-377997f without its ``scan_en`` bound (``*``). The synthesis slack is with ideal clocks and wires estimated
+377997f without its ``scan_en`` bound (``*``). route-6 reran only the top, with buffers on its
+own scan ports and 1 ns of the reset spread kept for the partitions; the partition is that of
+route-5. The synthesis slack is with ideal clocks and wires estimated
 from fan-out, before any repair; the synthesis tool's own layout estimate for synth-l4 was
 +0.06 ns.
 
