@@ -15,8 +15,11 @@ the TopMetal2 straps. The finished partition is in `doc/layout_psf_part.png`.
 
 **Status: not signed off.** Both levels are routed, filled and merged into one GDS at full
 size, and the whole sign-off has run at both levels. The partition's run ends SIGNOFF OPEN, with
-its two misses on the pending list. The top's run misses static IR drop (1.8% against 1.0%).
-The RTL is frozen at commit 42cee86.
+its two misses on the pending list. The top's run passes timing, electrical, clocks, routing,
+antennas, gate-level simulation, coverage and mutants, and misses static IR drop (1.8% against
+1.0%); its LVS can't take the partitions as clean while their own run is OPEN, and its DRC had
+not finished when these figures were taken (its density and well tables had, with no
+violation). The RTL is frozen at commit 42cee86.
 
 ## Targets and results
 
@@ -27,7 +30,7 @@ slow corner (1.08 V, 125 C) for setup and the fast corner for hold.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.17 ns partition; +0.12 ns flat over the whole top | part-3; `make flat-timing` |
+| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.17 ns partition; top passes on the partition's views; +0.12 ns flat over the whole top | part-3, top-2; `make flat-timing` |
 | hold | no violation, every mode | +0.056 ns partition; +0.044 ns flat | part-3; `make flat-timing` |
 | clk insertion / skew | at most 5.1 ns / 0.7 ns over every sink, flat | 2.89 ns / 0.51 ns over the registers | `make flat-timing` |
 | memory clock lead | 0.2 to 0.4 ns ahead of its registers | 0.25 to 0.36 ns, all 17 memories | `make flat-timing` |
@@ -43,8 +46,8 @@ slow corner (1.08 V, 125 C) for setup and the fast corner for hold.
 | spare cells | at least 1%, every point within 150 um | 1.21%, 131 um (partition); 3.96%, 142 um (top) | `check_floorplan.py --final` |
 | decap | at least 5% of partition rows | 5.10% (partition), 40.8% (top) | `check_floorplan.py --final` |
 | static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 1.82% top (**missed**, pending) | part-3, top-2 |
-| DRC | clean | partition clean but TopMetal2 density (pending); top see below | part-3, top-2 |
-| LVS, routing, antennas | clean | partition clean | part-3 |
+| DRC | clean | partition clean but its own TopMetal2 density (pending); top's density and wells clean (Activ 35.45%), rest not finished | part-3, top-2 |
+| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS waits on the partition's PASS (pending) | part-3, top-2 |
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
 | MBIST and TAP on the final netlists | pass | pass | `make gls` |
@@ -83,6 +86,7 @@ Open, each in `signoff/pending`:
 - The partition's mutants, 23 of 30 against 85%; the survivors need threshold-boundary vectors
   and checks on idle memory ports.
 - The partition's own TopMetal2 density, which the top provides over the die.
+- The top's LVS of the partitions, which needs the partition's run to say PASS.
 
 Also open: global routing still ends with some overflow (6 tracks in the partition, 51 at the
 top) before the detailed router clears it; the die's Activ density is 35.4%, just over the
