@@ -144,11 +144,11 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins drive th
 [power]
 sources.VDD = [
   ["TopMetal2", 703.6, 4.0], ["TopMetal2", 2110.8, 4.0], ["TopMetal2", 3518.0, 4.0],
-  ["TopMetal2", 703.6, 2098.74], ["TopMetal2", 2110.8, 2098.74], ["TopMetal2", 3518.0, 2098.74],
+  ["TopMetal2", 703.6, 2094.5], ["TopMetal2", 2110.8, 2094.5], ["TopMetal2", 3518.0, 2094.5],
 ]
 sources.VSS = [
   ["TopMetal2", 703.6, 18.0], ["TopMetal2", 2110.8, 18.0], ["TopMetal2", 3518.0, 18.0],
-  ["TopMetal2", 703.6, 2103.74], ["TopMetal2", 2110.8, 2103.74], ["TopMetal2", 3518.0, 2103.74],
+  ["TopMetal2", 703.6, 2106.8], ["TopMetal2", 2110.8, 2106.8], ["TopMetal2", 3518.0, 2106.8],
 ]
 
 # top ring node

@@ -43,15 +43,39 @@ set rail_strap_offset [expr {fmod($channel_centre - ($rail_strap_width + $rail_s
 
 # TopMetal2 pairs of 8 um keep 6 um apart, over the 5 um that the kit wants
 # between wide TopMetal2 lines running side by side. The first pair lies in
-# the access band under u_rbuf. A narrower pair inside the rows of the
-# north band feeds the port buffers there.
+# the access band under u_rbuf.
 set strap_width 8.0
 set strap_spacing 6.0
 set strap_pitch 75.6
-set band_width 3.0
-set band_spacing 2.0
-set band_offset [expr {$die_height - 2 * $band_width - $band_spacing - 2.5}]
 set main_count [expr {int(floor(($part_top - 2 * $strap_width - $strap_spacing - 4.0) / $strap_pitch)) + 1}]
+
+# edge buses
+# Top TopMetal1 can't enter a partition, so without these buses the current
+# from the taps reached the partitions' pins only through the three
+# channels (1.8% drop). A ground bus lies across the partitions' south edge
+# and a supply bus across their north edge, each on the top's TopMetal1
+# ends and on the partitions' pins at once. The supply bus is also the
+# supply taps' north strap, and a narrow ground strap above it at the die
+# edge carries the north ground taps. pdngen wants each strap's offset plus
+# its width inside the core, which sets the north straps' sizes.
+set part_bottom [expr {[$part_box yMin] / double($dbu)}]
+set ground_bus_width 28.0
+set ground_bus_centre [expr {$part_bottom - 7.0}]
+set north_ground_width 2.4
+set north_ground_centre [expr {$die_height - 2.44}]
+set supply_bus_width 12.0
+set supply_bus_top [expr {$north_ground_centre - $north_ground_width / 2.0 - 5.1}]
+set supply_bus_centre [expr {$supply_bus_top - $supply_bus_width / 2.0}]
+
+set below [expr {$part_bottom - ($ground_bus_centre - $ground_bus_width / 2.0)}]
+set above [expr {$ground_bus_centre + $ground_bus_width / 2.0 - $part_bottom}]
+set next_strap [expr {4.0 - $strap_width / 2.0 + ceil($part_bottom / $strap_pitch) * $strap_pitch}]
+if {$below < 12.0 || $above < 5.0 || $next_strap - ($ground_bus_centre + $ground_bus_width / 2.0) < 5.0} {
+  error "ground bus at $ground_bus_centre um does not fit the partitions' south edge"
+}
+if {$part_top - ($supply_bus_centre - $supply_bus_width / 2.0) < 5.0 || $supply_bus_top - $part_top < 5.0} {
+  error "supply bus at $supply_bus_centre um does not fit the partitions' north edge"
+}
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -59,8 +83,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width -spacing $ra
   -pitch $rail_strap_pitch -offset $rail_strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset 4.0 -number_of_straps $main_count
-add_pdn_stripe -grid core -layer TopMetal2 -width $band_width -spacing $band_spacing \
-  -pitch [expr {2 * ($band_width + $band_spacing)}] -offset $band_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer TopMetal2 -width $ground_bus_width -pitch $die_height \
+  -offset $ground_bus_centre -number_of_straps 1 -nets VSS
+add_pdn_stripe -grid core -layer TopMetal2 -width $supply_bus_width -pitch $die_height \
+  -offset $supply_bus_centre -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid core -layer TopMetal2 -width $north_ground_width -pitch $die_height \
+  -offset $north_ground_centre -number_of_straps 1 -nets VSS
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
