@@ -1293,6 +1293,11 @@ module psf_tb;
     // the walk set, on the same configuration
     load_set("walk");
     stream_set(2);
+
+    // thresholds moved onto window energies, and pad 9 with its phases out of order
+    load_set("edge");
+    load_config(1'b1);
+    stream_set(1);
     res_ready_percent = 100;
   endtask
 
@@ -2256,6 +2261,7 @@ module psf_tb;
       "mbist_fault": limit_us = 500.0;
       "reset": limit_us = 2000.0;
       "mbist": limit_us = 1500.0;
+      "mixed": limit_us = 1100.0;
       default: limit_us = 800.0;
     endcase
 

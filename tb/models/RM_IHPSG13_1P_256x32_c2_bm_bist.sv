@@ -143,4 +143,16 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end
   end
 
+  // No block uses the write-through read, so a write with its read enable high only adds the
+  // read's current. Each port is judged while the kit's mux selects it.
+  always @(posedge A_CLK) begin
+    if (armed) begin
+      assert (A_BIST_EN !== 1'b0 || A_MEN !== 1'b1 || A_WEN !== 1'b1 || A_REN !== 1'b1)
+        else $error("%m: write with A_REN high");
+      assert (A_BIST_EN !== 1'b1 || A_BIST_MEN !== 1'b1 || A_BIST_WEN !== 1'b1
+              || A_BIST_REN !== 1'b1)
+        else $error("%m: BIST write with A_BIST_REN high");
+    end
+  end
+
 endmodule
