@@ -12,7 +12,15 @@ digitizer array. Each digitizer port ``digK_*`` enters on the north edge above p
 result port, the ring, the TAP, the clock, the resets and the scan ports are on the south edge,
 with ``clk`` at the middle of that edge. Signals use Metal1 to Metal5. TopMetal1 and TopMetal2
 carry power, and the chip grid feeds each rail through six taps on TopMetal2, three on each long
-edge, at one sixth, one half and five sixths of its length.
+edge, at one sixth, one half and five sixths of its length. Each tap is a 20 um pin on the
+rail's TopMetal2 strap nearest that edge:
+
+======  =========================  =============================
+rail    x (um)                     y of the strap (um)
+======  =========================  =============================
+VDD     703.6, 2110.8, 3518.0      0.0 to 8.0; 2088.5 to 2100.5
+VSS     703.6, 2110.8, 3518.0      14.0 to 22.0; 2105.6 to 2108.0
+======  =========================  =============================
 
 Clocks and resets
 -----------------

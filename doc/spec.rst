@@ -602,6 +602,15 @@ TopMetal2 straps over the whole die and TopMetal1 in the south strip, fed at six
 on TopMetal2, at one sixth, one half and five sixths of each long edge. Wide TopMetal2 straps
 keep 5 um apart where they run side by side for over 50 um.
 
+The top's TopMetal1 can't enter a partition, so the top meets the partitions' pins on
+TopMetal2 alone. The horizontal straps tie the pins together across the die, but they don't
+carry current north or south. Two buses do that at the partitions' edges: a ground bus 28 um
+wide across their south edge and a supply bus 12 um wide across their north edge, each lying
+over the ends of the top's TopMetal1 straps and over the partitions' pins at once. Without them
+the taps' current reached the partitions only through the three channels, and the top's drop was
+1.8%. The supply bus is also the north strap of the supply taps, and a ground strap 2.4 um wide
+at the die edge carries the north ground taps.
+
 Static IR drop must stay within 2% per rail at 1.25 times the power of the sustained pileup
 workload, with all four engines on four-pass fits. Static drop scales with current, so at the
 workload's own power, which sign-off measures, the limit is 2% / 1.25 = 1.6%. The levels' drops
