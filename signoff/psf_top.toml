@@ -97,12 +97,6 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The kit's extra rules are left out at the top, as the release bars leave them out above
-# 10,000 cells. Run side by side over the whole die they need more memory than the machine's
-# 47 GB, and five of them were killed for it in run top-3.
-[decks]
-extra_rules = false
-
 # Hardened partition, with the views that its layout writes
 [[macro]]
 name = "psf_part"
