@@ -95,10 +95,14 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 # full sign-off of both levels, the partition first, then the project's own checks of the finished
 # layouts: floorplan, scan, spares and decap, routing, flat timing and clk, equivalence, the strict
 # antenna deck, scan shift, self-test and TAP on the routed netlists, and the four-state reset check
+# The top's DRC runs the kit's decks side by side over the whole die, at 8 to 15 GB each, so its
+# sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3.
+SIGNOFF_CORES_psf_top ?= 3
+
 signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds
 	status=0; \
 	signoff run signoff/psf_part.toml --record || status=1; \
-	signoff run signoff/psf_top.toml --record || status=1; \
+	signoff run signoff/psf_top.toml --record -j $(SIGNOFF_CORES_psf_top) || status=1; \
 	for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py $$level --def build/$$level/final.def --floorplan build/$$level/floorplan.def \
 	    --final || status=1; \

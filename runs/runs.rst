@@ -27,6 +27,7 @@ route-4     783dc45   psf_top   detailed route  +0.509  0.00    +0.096  43      
 route-5     2b75d73   psf_part  detailed route  +0.293  0.00    +0.074  6         0    797,320
 route-5     2b75d73   psf_top   detailed route  +0.532  0.00    +0.056  55        0    167,542
 route-6     28d02d1   psf_top   detailed route  +0.509  0.00    +0.074  51        0    167,845
+route-7     f0daefd   psf_top   detailed route  +0.503  0.00    +0.093  43        0    167,866
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -34,9 +35,29 @@ routing, and overflow is what global routing reports after its last pass (tracks
 short of tracks); the router then ended with no violation. route-2 ran the flow of commit
 377997f without its ``scan_en`` bound (``*``). route-6 reran only the top, with buffers on its
 own scan ports and 1 ns of the reset spread kept for the partitions; the partition is that of
-route-5. The synthesis slack is with ideal clocks and wires estimated
-from fan-out, before any repair; the synthesis tool's own layout estimate for synth-l4 was
-+0.06 ns.
+route-5. route-7 reran only the top, with the edge buses of its new power grid. The synthesis
+slack is with ideal clocks and wires estimated from fan-out, before any repair; the synthesis
+tool's own layout estimate for synth-l4 was +0.06 ns.
+
+Sign-off runs
+-------------
+
+==========  ========  ========  =========================  ==============================================
+run         commit    level     verdict                    what was open or failed
+==========  ========  ========  =========================  ==============================================
+part-1      abce723   psf_part  FAIL                       electrical, slack, gatesim, drc, record
+part-2      783dc45   psf_part  FAIL                       gatesim, drc (M2.j, TM2.c)
+part-3      526b238   psf_part  OPEN                       mutants (23 of 30), drc TM2.c
+top-1       2b75d73   psf_top   stopped in drc             electrical (scan ports)
+top-2       28d02d1   psf_top   stopped in drc             ir (1.82%), lvs inside/psf_part
+grid-1      f0daefd   psf_top   ir, grid, routing, lvs,    lvs inside/psf_part; ir 0.50% passes
+                                antenna only
+part-4      d97ace6   psf_part  OPEN                       drc TM2.c
+top-3       d97ace6   psf_top   FAIL                       drc (decks killed for memory); lvs, levels open
+drc-2       38a1ea4   psf_top   drc only, stopped          extra decks started again; stopped
+==========  ========  ========  =========================  ==============================================
+
+part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout.
 
 Records
 -------
@@ -47,3 +68,5 @@ Records
 - ``2026-12-24-routing.rst``: first routed layouts of both levels, the sign-off runs and
   flat timing that followed, and the fixes between them.
 - ``2026-12-24-own-checks.rst``: the project's own checks, each failing once on a bad input.
+- ``2026-12-24-grid-and-signoff.rst``: the top's edge buses, the partition's new vectors and the
+  full sign-off from a clean checkout.

@@ -9,49 +9,54 @@ partitions (`psf_part`, `u_part0` to `u_part3`) under a shared top (`psf_top`), 
 
 ![Finished top level](doc/layout_psf_top.png)
 
-The picture is the finished top at commit 28d02d1 (run route-6): the four partitions in a row
-under the north band of port buffers, `u_rbuf` in the south strip across the first channel, and
-the TopMetal2 straps. The finished partition is in `doc/layout_psf_part.png`.
+The picture is the finished top at commit f0daefd (run route-7): the four partitions in a row
+under the north band of port buffers, `u_rbuf` in the south strip across the first channel, the
+TopMetal2 straps, and the ground and supply buses across the partitions' south and north edges.
+The finished partition is in `doc/layout_psf_part.png`.
 
 **Status: not signed off.** Both levels are routed, filled and merged into one GDS at full
-size, and the whole sign-off has run at both levels. The partition's run ends SIGNOFF OPEN, with
-its two misses on the pending list. The top's run passes timing, electrical, clocks, routing,
-antennas, gate-level simulation, coverage and mutants, and misses static IR drop (1.8% against
-1.0%); its LVS can't take the partitions as clean while their own run is OPEN, and its DRC had
-not finished when these figures were taken (its density and well tables had, with no
-violation). The RTL is frozen at commit 42cee86.
+size. `make signoff` ran once on a fresh checkout of commit d97ace6 and produced the whole
+sign-off report of each level and the project's own checks. The partition's run (part-4) ends
+SIGNOFF OPEN, and its one open item is the kit's global TopMetal2 density, which its own GDS
+can't meet while its limits stop its supply at TopMetal1. The top's run (top-3) passes 27 checks, among them timing,
+electrical, clocks, routing, antennas, static IR drop, gate-level simulation, coverage and
+mutants. Its LVS of the partitions waits on the partition's density item, and its DRC ended in
+error: the kit's decks, run side by side on all cores, were killed for lack of memory after the
+density and well tables had passed. `make signoff` now gives the top's run three cores; that run
+has not been made. All of the project's own checks passed. The RTL is frozen at
+commit 42cee86.
 
 ## Targets and results
 
-Sign-off figures are from run part-3 (the partition, layout of commit 2b75d73, checked out at
-526b238) and run top-2 (the top, layout of commit 28d02d1). Flat timing, clock and layout
-figures are from the project's own checks on the layout of commit 28d02d1. Timing is at the
-slow corner (1.08 V, 125 C) for setup and the fast corner for hold.
+Sign-off figures are from runs part-4 and top-3, both made by `make signoff` on a fresh
+checkout of commit d97ace6. Flat timing, clock, layout and the other own figures are from the
+same `make signoff`. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
+for hold.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.17 ns partition; top passes on the partition's views; +0.12 ns flat over the whole top | part-3, top-2; `make flat-timing` |
-| hold | no violation, every mode | +0.056 ns partition; +0.044 ns flat | part-3; `make flat-timing` |
-| clk insertion / skew | at most 5.1 ns / 0.7 ns over every sink, flat | 2.89 ns / 0.51 ns over the registers | `make flat-timing` |
+| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.169 ns partition; +0.485 ns top on the partitions' views; +0.117 ns flat over the whole top | part-4, top-3; `make flat-timing` |
+| hold | no violation, every mode | +0.056 ns partition; +0.054 ns top; +0.048 ns flat | part-4, top-3; `make flat-timing` |
+| clk insertion / skew | at most 5.1 ns / 0.7 ns over every sink, flat | 2.875 ns / 0.522 ns over the registers | `make flat-timing` |
 | memory clock lead | 0.2 to 0.4 ns ahead of its registers | 0.25 to 0.36 ns, all 17 memories | `make flat-timing` |
-| clean pulse rate | 144/L + 10 cycles | 46.00 cycles at L = 4 | bench `test=clean` |
-| pileup pair | 4 (144/L + 10) cycles | 184.00 cycles at L = 4 | bench `test=workload` |
-| cells per partition | about 28,000 | 32,850 (L = 4) | synth-l4 |
-| cells in the top | about 16,000 | 5,646 | synth-l4 |
-| partition utilization | 64% at the start | 64.1% at the floorplan, 69.2% finished | route-5 |
-| top utilization | 62% at the start | 23.0% at the floorplan (**missed**, pending) | route-6 |
-| channels between partitions | at most 30 um | 19.68 um | route-6 |
+| clean pulse rate | 144/L + 10 cycles | 46.00 cycles at L = 4 | part-4, bench `test=clean` |
+| pileup pair | 4 (144/L + 10) cycles | 184.00 cycles at L = 4 | part-4, bench `test=workload` |
+| cells per partition | about 28,000 | 32,850 (L = 4) | part-4 |
+| cells in the top | about 16,000 | 5,646 | top-3 |
+| partition utilization | 64% at the start | 64.1% at the floorplan, 69.5% placed | `check_floorplan.py --final` |
+| top utilization | 62% at the start | 23.0% at the floorplan (**missed**, pending) | `check_floorplan.py --final` |
+| channels between partitions | at most 30 um | 19.68 um | `check_floorplan.py --final` |
 | outline | twice as wide as tall | 4221.60 x 2109.24 um, 8,904,368 um2 (2.001) | `doc/spec.rst` |
-| scan chains | at most 600 flops | 536 (partition), 442 (top); all 74 shift as traced | `make scan-sim` |
-| spare cells | at least 1%, every point within 150 um | 1.21%, 131 um (partition); 3.96%, 142 um (top) | `check_floorplan.py --final` |
+| scan chains | at most 600 flops | 536 (partition), 442 (top); all 60 of the top shift as traced | `make scan-sim` |
+| spare cells | at least 1%, every point within 150 um | 1.21%, 130 um (partition); 3.96%, 142 um (top) | `check_floorplan.py --final` |
 | decap | at least 5% of partition rows | 5.10% (partition), 40.8% (top) | `check_floorplan.py --final` |
-| static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 1.82% top (**missed**, pending) | part-3, top-2 |
-| DRC | clean | partition clean but its own TopMetal2 density (pending); top's density and wells clean (Activ 35.45%), rest not finished | part-3, top-2 |
-| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS waits on the partition's PASS (pending) | part-3, top-2 |
+| static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 0.50% top (VSS; VDD 0.29%) | part-4, top-3 |
+| DRC | clean | partition clean but its own TopMetal2 density (pending); top's density and well tables clean (Activ 35.45%, TopMetal2 47.41%), the rest **not finished** (pending) | part-4, top-3 |
+| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-4, top-3 |
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
-| MBIST and TAP on the final netlists | pass | pass | `make gls` |
-| coverage, mutants | the limits' bars | coverage passes at both levels; mutants 23 of 30 at the partition (pending), pass at the top | part-3, top-2, CI |
+| MBIST and TAP on the final netlists | pass | pass, with fault injection | `make gls` |
+| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 93.3% partition, 86.7% top | part-4, top-3 |
 
 Short excerpts of the sign-off reports are in `runs/signoff/`, and every run is in
 `runs/runs.rst` with a record of what failed and why.
@@ -66,31 +71,33 @@ Closed:
 - The full RTL of both levels in `rtl/`, with `LANES` = 4, frozen at commit 42cee86.
 - The self-checking testbench (`tb/psf_tb.sv`): ten runs, all passing on the RTL in Verilator
   and in the four-state simulator, and on the routed netlists in the sign-off command's
-  gate-level runs.
+  gate-level runs. Its mutation check catches 28 of 30 at the partition; the two survivors
+  change nothing at the ports (`tests/cases/README.rst`).
 - The layout flow of both levels to a routed, filled, merged GDS: constraints by mode,
   synthesis, floorplan, power grid, scan, spares, clock trees with the memories' clock lead,
   routing with antenna repair, decap, fill and the partition's views, one corner a session.
+- The top's power grid, with buses across the partitions' edges: static drop 0.50% against
+  1.0%.
 - The project's own checks, each seen to fail once on a bad input
   (`runs/2026-12-24-own-checks.rst`): floorplan, scan, spares and decap; router DRC and slack;
   flat timing and the clk budgets; equivalence; the strict antenna deck; scan shift through
   every chain; self-test and TAP on the routed netlists; the four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
-  there at commit 526b238 in 14 minutes.
+  there at commit 398c48d in 14 minutes.
 
 Open, each in `signoff/pending`:
 
-- The top's static IR drop, 1.82% against 1.0%: the top's grid feeds the middle of the die
-  through thin TopMetal1 only. The grid is to be reworked.
+- The partition's own TopMetal2 density (`TM2.c`). The partition's limits ask for the kit's
+  density rules and also stop its supply at TopMetal1, while the top's straps, buses and fill
+  cover the partitions on TopMetal2. The top's run reads TopMetal2 over the whole die.
+- The top's LVS of the partitions, which takes a partition as clean only once the partition's
+  own DRC and LVS pass; it waits on the row above. The top's other 11 LVS items pass.
 - The top's starting utilization, 23.0% against 62%: the south strip must hold `u_rbuf` and its
   access band across the whole die width.
-- The partition's mutants, 23 of 30 against 85%; the survivors need threshold-boundary vectors
-  and checks on idle memory ports.
-- The partition's own TopMetal2 density, which the top provides over the die.
-- The top's LVS of the partitions, which needs the partition's run to say PASS.
-
-Also open: global routing still ends with some overflow (6 tracks in the partition, 51 at the
-top) before the detailed router clears it; the die's Activ density is 35.4%, just over the
-kit's 35%, without active fill beyond decap.
+- The top's DRC below its density and well tables, which has not run to its end (see above).
+Also open: global routing still ends with some overflow (6 tracks in the partition, 43 at the
+top) before the detailed router clears it; the die's Activ density has little margin over the
+kit's 35% minimum, without active fill beyond decap.
 
 ## Using the repository
 
@@ -102,7 +109,7 @@ kit's 35%, without active fill beyond decap.
 | `make abstract pictures` | the partition's views for the top, and the layout pictures |
 | `make bench` | the testbench's runs in Verilator |
 | `make test` | the CI test: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, its early constraint checks on each placed level, the layout of both levels through detailed routing, the floorplan, route, flat timing and equivalence checks, the four-state runs and the reset X check |
-| `make signoff` | the whole sign-off of both levels, the partition first, then the project's own checks of the finished layouts |
+| `make signoff` | the whole sign-off of both levels, the partition first, then the project's own checks of the finished layouts; the top's run gets `SIGNOFF_CORES_psf_top` cores (3), and nothing else should run beside it |
 | `make flat-timing eqcheck antenna-check scan-sim gls gls-xcheck` | the own checks one by one |
 
 `make test` is the test command, and `.ci/run` calls it. The tools that the project needs are
