@@ -83,7 +83,7 @@ Closed:
   flat timing and the clk budgets; equivalence; the strict antenna deck; scan shift through
   every chain; self-test and TAP on the routed netlists; the four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
-  there at commit 398c48d in 14 minutes.
+  there at commit 1950ad5 in 12 minutes.
 
 Open, each in `signoff/pending`:
 
