@@ -155,4 +155,23 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end
   end
 
+  // This macro holds the walk tables alone (u_walk in each partition). The walk unit reads it
+  // once or twice per pulse, and a pulse keeps the unit for at least ten cycles; a configuration
+  // access comes once per ring command, many cycles apart. So no more than three accesses of the
+  // functional port fall in any eight consecutive cycles: more means reads that nothing uses.
+  logic [7:0] recent_access;
+  int unsigned recent_count;
+
+  initial recent_access = 8'd0;
+
+  always @(posedge A_CLK) begin
+    logic this_access;
+    this_access = armed && A_BIST_EN === 1'b0 && A_MEN === 1'b1;
+    recent_count = $countones({recent_access[6:0], this_access});
+    if (armed)
+      assert (recent_count <= 3)
+        else $error("%m: %0d accesses in eight cycles, against at most three", recent_count);
+    recent_access <= {recent_access[6:0], this_access};
+  end
+
 endmodule
