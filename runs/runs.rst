@@ -55,6 +55,7 @@ grid-1      f0daefd   psf_top   ir, grid, routing, lvs,    lvs inside/psf_part; 
 part-4      d97ace6   psf_part  OPEN                       drc TM2.c
 top-3       d97ace6   psf_top   FAIL                       drc (decks killed for memory); lvs, levels open
 drc-2       38a1ea4   psf_top   drc only, stopped          extra decks started again; stopped
+mut-5       841d00a   psf_part  mutants only, pass         29 of 30, control 20 of 20
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout.
