@@ -108,6 +108,45 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen -dont_add_pins
 
+# band mouths beside u_rbuf
+# Nearly all of u_rbuf's pin nets enter its access band from the result FIFO
+# and self-test logic east of it, and the gap above it is crowded at its west
+# end. The rail stacks under the TopMetal1 pairs at those two mouths took
+# Metal3 and Metal5 tracks where the bands are full, and global routing
+# overflowed there. They are removed within 60 um of the two ends, and the
+# rails there are fed from the next pairs along.
+set rbuf_box [[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_rbuf] getBBox]
+set mouth_reach [expr {round(60.0 * $dbu)}]
+set mouths [list \
+  [list [expr {[$rbuf_box xMax] - $mouth_reach}] 0 [expr {[$rbuf_box xMax] + $mouth_reach}] [$rbuf_box yMin]] \
+  [list [expr {[$rbuf_box xMin] - $mouth_reach}] [$rbuf_box yMax] [expr {[$rbuf_box xMin] + $mouth_reach}] \
+    [$part_box yMin]]]
+set stack_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $stack_layers} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ni [lrange $stack_layers 1 end]} {
+        continue
+      }
+      foreach mouth $mouths {
+        lassign $mouth x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed rail stack shapes removed at the mouths of u_rbuf's bands"
+
 # supply taps
 # Each rail is fed at three points on each long edge, at one sixth, one
 # half and five sixths of the width, on the TopMetal2 strap of its net

@@ -12,6 +12,9 @@ set_layer_adjustments
 # above and below u_rbuf overflowed.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.25
+# The top's cells have no pins on Metal5, which carries the long runs into
+# the bands beside u_rbuf, so it keeps only a small margin.
+set_global_routing_layer_adjustment Metal5 0.05
 set_dont_use $dont_use_cells
 
 # pins off the supply stacks
