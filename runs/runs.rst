@@ -28,6 +28,7 @@ route-5     2b75d73   psf_part  detailed route  +0.293  0.00    +0.074  6       
 route-5     2b75d73   psf_top   detailed route  +0.532  0.00    +0.056  55        0    167,542
 route-6     28d02d1   psf_top   detailed route  +0.509  0.00    +0.074  51        0    167,845
 route-7     f0daefd   psf_top   detailed route  +0.503  0.00    +0.093  43        0    167,866
+route-8     6560651   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,875
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -35,7 +36,9 @@ routing, and overflow is what global routing reports after its last pass (tracks
 short of tracks); the router then ended with no violation. route-2 ran the flow of commit
 377997f without its ``scan_en`` bound (``*``). route-6 reran only the top, with buffers on its
 own scan ports and 1 ns of the reset spread kept for the partitions; the partition is that of
-route-5. route-7 reran only the top, with the edge buses of its new power grid. The synthesis
+route-5. route-7 reran only the top, with the edge buses of its new power grid. route-8 is the top of a CI
+run on a fresh checkout, with the rail stacks taken out of the mouths of ``u_rbuf``'s bands; its
+partition is that of route-5, whose global routing still ends 6 tracks over. The synthesis
 slack is with ideal clocks and wires estimated from fan-out, before any repair; the synthesis
 tool's own layout estimate for synth-l4 was +0.06 ns.
 

@@ -1,0 +1,79 @@
+Top global-route overflow and the top's DRC
+===========================================
+
+Two things were left from the first full pass. Global routing of both levels still ended over
+capacity (6 tracks in the partition, 43 at the top) before the detailed router cleared it, and
+the top's DRC had never run to its end, since the kit's decks ran out of memory side by side.
+
+Top overflow (route-8, commit 6560651)
+--------------------------------------
+
+The congestion report of route-7 put nearly all of the top's overflow at two places beside
+``u_rbuf``, horizontal on Metal3 and Metal5::
+
+  violation type: Horizontal congestion
+    comment: capacity:23 usage:26 congestion:3
+    bbox = (1396.8000, 0.0000) - (1404.0000, 7.2000) on Layer -
+
+Almost every pin net of ``u_rbuf`` comes into its access band from the result FIFO and the
+self-test logic east of the memory, about 200 nets through the band's east mouth. The
+TopMetal1 strap pair at x 1398 to 1410 stands right over that mouth, and the via stacks that
+tie its rails up took two or three Metal3 and Metal5 tracks in each gcell there. The gap above
+``u_rbuf`` had the same at its west end. The grid script now takes the rail stacks out within
+60 um of those two mouths, so the rails there are fed from the next pairs along, and Metal5,
+which holds no cell pins at the top, keeps a routing margin of 0.05 instead of 0.15. Each change
+alone left one track over. Spreading the result pins in bit order (70 tracks) and placement
+blockages at the mouth (143 and 202) made it worse.
+
+==================  ===============  ==============  ===========  =========
+top                 overflow (GR)    setup at route  hold (fast)  router
+==================  ===============  ==============  ===========  =========
+route-7 (f0daefd)   43 tracks        +0.503 ns       +0.093 ns    0
+route-8 (6560651)   0                +0.506 ns       +0.093 ns    0
+==================  ===============  ==============  ===========  =========
+
+The layout tool's own drop analysis moved from 4.5 to 4.7 mV on VDD. route-8 is the layout of
+a CI run on a fresh checkout of that commit, which also passed flat timing (setup +0.117 ns,
+hold +0.043 ns), the clk budgets and equivalence. The sign-off command has not run on this
+layout; runs top-3 and top-4 are of commit d97ace6.
+
+The partition's overflow is open
+--------------------------------
+
+The partition's six tracks sit at two places. Its memories lie along the west side, and no
+vertical layer below TopMetal1 crosses them, so the 273 nets between the engine band and the
+logic and pins south of ``u_tpl_b`` all turn round the memory's north-east corner into the
+252 um passage east of the stack, where both vertical layers are full. The other place is
+``u_tpl_b``'s pin edge, where the gcell row holding the pins straddles the macro edge and only
+Metal2 reaches them. Trials on Metal1 to Metal5 (thinner rail stacks at the passage's mouth, density caps at the
+mouth and along the passage, a second keep-out row at the pin edge, other layer margins and
+more router passes) left three to ten tracks, or moved them elsewhere and cost up to 0.23 ns
+of setup. Zero was reached only with signals on TopMetal1 over the memories, together with
+one-cut rail stacks, rails tied at every other strap pair in the engine band and clock trees
+without double spacing. The specification keeps signals on Metal1 to Metal5, and the
+partition's drop then stood at its 0.6% limit by the layout tool's analysis. That change was not
+taken. The fix is a floorplan matter (a vertical passage through the memory column, or the
+passage's share of the nets), and it will change the partition's GDS, its views and both
+sign-off runs.
+
+Top DRC (run top-4, commit d97ace6)
+-----------------------------------
+
+Run top-4 is ``signoff run signoff/psf_top.toml --record -j 3`` on the checkout of run top-3,
+started at 01:44, so that at most three of the kit's decks run at once. No other sign-off ran
+beside it, apart from the partition's mutation check alone (mut-5, 8 minutes), and one CI run
+took 12 minutes of the same time. A swap file of 24 GB was added to the machine at 03:25, when
+the largest extra deck grew past 20 GB with two others beside it. Times are of the session's
+clock, and peaks are from a one-minute sampler of the decks' resident memory:
+
+========  =======  ===========  ============  =========
+deck      peak     started      ended         markers
+========  =======  ===========  ============  =========
+density   1.2 GB   01:54        02:36         0
+extra4    12.7 GB  01:54        03:12         0
+extra1    7.8 GB   01:54        03:39         0
+extra2    13.1 GB  03:12        04:54         0
+extra0    27.0 GB  02:48        running
+extra3    14.5 GB  03:39        running
+extra5    12.5 GB  04:55        running
+========  =======  ===========  ============  =========
