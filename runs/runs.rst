@@ -74,3 +74,5 @@ Records
 - ``2026-12-24-own-checks.rst``: the project's own checks, each failing once on a bad input.
 - ``2026-12-24-grid-and-signoff.rst``: the top's edge buses, the partition's new vectors and the
   full sign-off from a clean checkout.
+- ``2026-12-25-overflow-and-top-drc.rst``: the top's global-route overflow, the partition's, and
+  the top's DRC on three cores.

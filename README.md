@@ -56,7 +56,7 @@ for hold.
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
 | MBIST and TAP on the final netlists | pass | pass, with fault injection | `make gls` |
-| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 93.3% partition, 86.7% top | part-4, top-3 |
+| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 96.7% partition, 86.7% top | part-4, mut-5, top-3 |
 
 Short excerpts of the sign-off reports are in `runs/signoff/`, and every run is in
 `runs/runs.rst` with a record of what failed and why.
@@ -71,8 +71,8 @@ Closed:
 - The full RTL of both levels in `rtl/`, with `LANES` = 4, frozen at commit 42cee86.
 - The self-checking testbench (`tb/psf_tb.sv`): ten runs, all passing on the RTL in Verilator
   and in the four-state simulator, and on the routed netlists in the sign-off command's
-  gate-level runs. Its mutation check catches 28 of 30 at the partition; the two survivors
-  change nothing at the ports (`tests/cases/README.rst`).
+  gate-level runs. Its mutation check catches 29 of 30 at the partition (run mut-5); the
+  survivor changes nothing at the ports (`tests/cases/README.rst`).
 - The layout flow of both levels to a routed, filled, merged GDS: constraints by mode,
   synthesis, floorplan, power grid, scan, spares, clock trees with the memories' clock lead,
   routing with antenna repair, decap, fill and the partition's views, one corner a session.
@@ -83,7 +83,7 @@ Closed:
   flat timing and the clk budgets; equivalence; the strict antenna deck; scan shift through
   every chain; self-test and TAP on the routed netlists; the four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
-  there at commit 1950ad5 in 12 minutes.
+  there at commit 6560651 in 12 minutes.
 
 Open, each in `signoff/pending`:
 
@@ -95,9 +95,15 @@ Open, each in `signoff/pending`:
 - The top's starting utilization, 23.0% against 62%: the south strip must hold `u_rbuf` and its
   access band across the whole die width.
 - The top's DRC below its density and well tables, which has not run to its end (see above).
-Also open: global routing still ends with some overflow (6 tracks in the partition, 43 at the
-top) before the detailed router clears it; the die's Activ density has little margin over the
-kit's 35% minimum, without active fill beyond decap.
+Also open:
+
+- The partition's global routing still ends 6 tracks over capacity before the detailed router
+  clears it, at the north-east corner of `u_tpl_b` and at its pin edge. No change on Metal1 to
+  Metal5 alone has reached zero (`runs/2026-12-25-overflow-and-top-drc.rst`). The top's ends
+  with none since commit 6560651 (run route-8), a layout that the sign-off command has not run
+  on yet.
+- The die's Activ density has little margin over the kit's 35% minimum, without active fill
+  beyond decap.
 
 ## Using the repository
 
