@@ -500,26 +500,30 @@ Partition
 
 The macros are placed unrotated against the partition's west edge, with their pins (all on one
 long edge, on Metal2) facing a logic band. They block Metal1 to Metal4. The logic bands span
-the full partition width, and the eastern 330 um beside the macros carries the north-south
+the full partition width, and the eastern 252 um beside the macros carries the north-south
 routes and logic. No north-edge pin has to cross a macro.
 
-==================  =========  ===============  ===============================================
-north to south      height     pins face        contents
-==================  =========  ===============  ===============================================
-input band          80 um      (north edge)     66 input pins, window writer, ``u_wbuf`` read
-                                                capture registers
-u_wbuf              191.34 um  north
-spare band          22.68 um                    six rows: spare clusters, decap, fill
-u_tpl_a             191.34 um  south
-engine band         870 um                      lanes 0 to 3 under ``u_tpl_a``, lanes 4 to 7
-                                                over ``u_tpl_b``, loader, capture registers
-u_tpl_b             191.34 um  north
-spare band          22.68 um                    six rows: spare clusters, decap, fill
-u_walk              118.78 um  south
-south band          311.84 um  (south edge)     walk unit, output FIFO, ring node,
-                                                configuration registers, MBIST, south pins
-**total**           **2,000**
-==================  =========  ===============  ===============================================
+==================  ===========  ===============  =============================================
+north to south      height       pins face        contents
+==================  ===========  ===============  =============================================
+input band          83.16 um     (north edge)     66 input pins, window writer, ``u_wbuf`` read
+                                                  capture registers
+u_wbuf              191.34 um    north
+spare band          40.68 um                      spare clusters, decap, fill
+u_tpl_a             191.34 um    south
+engine band         771.12 um                     the four lanes, loader, capture registers
+u_tpl_b             191.34 um    north
+spare band          26.30 um                      spare clusters, decap, fill
+u_walk              118.78 um    south
+south band          192.78 um    (south edge)     walk unit, output FIFO, ring node,
+                                                  configuration registers, MBIST, south pins
+**total**           **1,806.84**
+==================  ===========  ===============  =============================================
+
+The heights are those of the floorplan that the flow builds, with the 3.78 um between die and
+core counted in the two outer bands. The input and south bands are set at 80 and 190 um of
+core, the spare bands are ten and six rows, each rounded up to the row grid at the memories'
+pin edges, and the engine band takes the rest of the height.
 
 The two spare bands separate macros that would otherwise sit back to back. ``u_wbuf`` and
 ``u_tpl_a`` together are 382.68 um tall, so without rows between them the middle of the pair
