@@ -52,9 +52,31 @@ of setup. Zero was reached only with signals on TopMetal1 over the memories, tog
 one-cut rail stacks, rails tied at every other strap pair in the engine band and clock trees
 without double spacing. The specification keeps signals on Metal1 to Metal5, and the
 partition's drop then stood at its 0.6% limit by the layout tool's analysis. That change was not
-taken. The fix is a floorplan matter (a vertical passage through the memory column, or the
-passage's share of the nets), and it will change the partition's GDS, its views and both
-sign-off runs.
+taken.
+
+Fourteen floorplans were then tried on the same netlist, judged on the first global route and
+after the repair steps. None beat six tracks:
+
+==================================================  ===========  ==============
+floorplan                                           first route  after repairs
+==================================================  ===========  ==============
+as built (south band 190 um)                        6            7 to 9
+``u_tpl_b`` centred, a 126 um channel on each side  1046         402 to 541
+``u_tpl_b`` and ``u_walk`` centred                  2568         2388
+south band 100 um                                   8            9 to 10
+south band 60 um                                    10           7
+south band 60 um, ``u_tpl_a`` five rows lower       6            8 to 14
+pin edges of the memories on gcell boundaries       11           13 to 14
+==================================================  ===========  ==============
+
+Two narrow channels give no more capacity than one wide one, and the west channel runs into
+``u_walk``. The load comes from lane cells that placement puts south of ``u_tpl_b`` (387 beside
+it and 944 further south), whose nets run back to the engine band. A lower south band clears
+the south, but the engine band grows and the passage beside ``u_tpl_a`` then overflows by 6 to
+10 tracks. Results near the limit moved by about five tracks from one placement to the next.
+The next step is to keep the lanes out of the south band and the passage (a fence or a
+blockage by region), with the lower south band. That changes the partition's GDS and views, and
+both sign-off runs then have to be made again.
 
 Top DRC (run top-4, commit d97ace6)
 -----------------------------------
