@@ -74,9 +74,19 @@ Two narrow channels give no more capacity than one wide one, and the west channe
 it and 944 further south), whose nets run back to the engine band. A lower south band clears
 the south, but the engine band grows and the passage beside ``u_tpl_a`` then overflows by 6 to
 10 tracks. Results near the limit moved by about five tracks from one placement to the next.
-The next step is to keep the lanes out of the south band and the passage (a fence or a
-blockage by region), with the lower south band. That changes the partition's GDS and views, and
-both sign-off runs then have to be made again.
+Placement regions during global placement did no better. Only the lanes' registers and clock
+gates keep their module names after synthesis, so each other cell was given the module of the
+nearest named cell (14,726 lane cells). A region for the lanes in the engine band left 65 to
+15,975 tracks over, since the configuration registers and the ring node then took the space
+that the lanes left in the south. A region in the south for the walk unit, output FIFO, ring
+node, walk self-test and resets, with a south band of 100 um, came closest, at 20 to 105 tracks
+depending on the placement's seed. Every region here also keeps all other cells out of its
+rows, whatever its type.
+
+In the closest runs the last tracks sat at the north-east corners of ``u_tpl_b`` and
+``u_tpl_a``, in the gcell rows that hold the memories' pins and straddle the macros' edges,
+where only Metal2 reaches the pins. A fix
+will change the partition's GDS and views, and both sign-off runs then have to be made again.
 
 Top DRC (run top-4, commit d97ace6)
 -----------------------------------
