@@ -10,7 +10,7 @@ LEVELS := psf_part psf_top
 rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 reset_ports = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*[r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])])' designs/$(1).json)
 
-.PHONY: synth place bench test signoff clean
+.PHONY: synth place bench test signoff offgrid-check clean
 
 include tools/synth.mk
 -include tools/pnr.mk
@@ -94,7 +94,8 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 
 # full sign-off of both levels, the partition first, then the project's own checks of the finished
 # layouts: floorplan, scan, spares and decap, routing, flat timing and clk, equivalence, the strict
-# antenna deck, scan shift, self-test and TAP on the routed netlists, and the four-state reset check
+# antenna deck, the Metal1 pin grid, scan shift, self-test and TAP on the routed netlists, and the
+# four-state reset check
 # The top's DRC runs the kit's decks side by side over the whole die, at 8 to 15 GB each, so its
 # sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3.
 SIGNOFF_CORES_psf_top ?= 3
@@ -111,8 +112,15 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory eqcheck || status=1; \
 	$(MAKE) --no-print-directory antenna-check || status=1; \
+	$(MAKE) --no-print-directory offgrid-check || status=1; \
 	$(MAKE) --no-print-directory scan-sim gls gls-xcheck || status=1; \
 	exit $$status
+
+# The top's DRC reads the kit's memories inside the partitions as drawn, and their Metal1 pins
+# break the 5 nm grid rule there. This check holds every other Metal1 pin of the merged GDS to
+# that grid while the rule stays pending.
+offgrid-check: build/psf_top/final.gds
+	python3 scripts/check_offgrid.py build/psf_top/final.gds --top psf_top
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(BENCH_DIR) $(BENCH_DIR).build.log build/ci build/signoff
