@@ -59,9 +59,12 @@ part-4      d97ace6   psf_part  OPEN                       drc TM2.c
 top-3       d97ace6   psf_top   FAIL                       drc (decks killed for memory); lvs, levels open
 drc-2       38a1ea4   psf_top   drc only, stopped          extra decks started again; stopped
 mut-5       841d00a   psf_part  mutants only, pass         29 of 30, control 20 of 20
+top-4       d97ace6   psf_top   FAIL                       drc metal1_pin_Offgrid (kit's memories inside
+                                                           the partitions); lvs, levels open
 ==========  ========  ========  =========================  ==============================================
 
-part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout.
+part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
+top's sign-off again on that checkout with three cores, so that its DRC ran to its end.
 
 Records
 -------

@@ -18,18 +18,25 @@ The finished partition is in `doc/layout_psf_part.png`.
 size. `make signoff` ran once on a fresh checkout of commit d97ace6 and produced the whole
 sign-off report of each level and the project's own checks. The partition's run (part-4) ends
 SIGNOFF OPEN, and its one open item is the kit's global TopMetal2 density, which its own GDS
-can't meet while its limits stop its supply at TopMetal1. The top's run (top-3) passes 27 checks, among them timing,
-electrical, clocks, routing, antennas, static IR drop, gate-level simulation, coverage and
-mutants. Its LVS of the partitions waits on the partition's density item, and its DRC ended in
-error: the kit's decks, run side by side on all cores, were killed for lack of memory after the
-density and well tables had passed. `make signoff` now gives the top's run three cores; that run
-has not been made. All of the project's own checks passed. The RTL is frozen at
-commit 42cee86.
+can't meet while its limits stop its supply at TopMetal1. The top's sign-off was run again on
+that checkout with three cores (top-4), so that its DRC ran to its end. It passes 27 checks,
+among them timing, electrical, clocks, routing, antennas, static IR drop, gate-level
+simulation, coverage, mutants and every DRC deck of the kit but one rule. That rule,
+`metal1_pin_Offgrid`, marks only the kit's memories inside the partitions, which the sign-off
+command reads as drawn there although it takes the kit's memories as black boxes everywhere
+else. It is pending as a fault of the command, and an own check of the Metal1 pin grid stands in
+for it. The top's LVS of the partitions waits on the partition's density item. All of the
+project's own checks passed. The RTL is frozen at commit 42cee86.
+
+Since d97ace6 the top's grid leaves the rail stacks out of the mouths of `u_rbuf`'s bands, so
+that the top's global routing ends with no overflow (commit 6560651, run route-8). That layout
+has passed CI but has not been through the sign-off command.
 
 ## Targets and results
 
 Sign-off figures are from runs part-4 and top-3, both made by `make signoff` on a fresh
-checkout of commit d97ace6. Flat timing, clock, layout and the other own figures are from the
+checkout of commit d97ace6, and from top-4, the top's sign-off again on that checkout, which
+gave the same figures as top-3 and the top's whole DRC. Flat timing, clock, layout and the other own figures are from the
 same `make signoff`. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
 for hold.
 
@@ -51,7 +58,8 @@ for hold.
 | spare cells | at least 1%, every point within 150 um | 1.21%, 130 um (partition); 3.96%, 142 um (top) | `check_floorplan.py --final` |
 | decap | at least 5% of partition rows | 5.10% (partition), 40.8% (top) | `check_floorplan.py --final` |
 | static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 0.50% top (VSS; VDD 0.29%) | part-4, top-3 |
-| DRC | clean | partition clean but its own TopMetal2 density (pending); top's density and well tables clean (Activ 35.45%, TopMetal2 47.41%), the rest **not finished** (pending) | part-4, top-3 |
+| DRC | clean | partition clean but its own TopMetal2 density (pending); top clean in all ten decks (density: Activ 35.45%, TopMetal2 47.41%) but `metal1_pin_Offgrid`, whose 14,336 markers all lie inside the kit's memories in the partitions (pending, a fault of the command) | part-4, top-4 |
+| Metal1 pins on the 5 nm grid, outside the kit's memories | no pin off the grid | 1,589,698 pins, none off the grid | `make offgrid-check` on the GDS of d97ace6 |
 | LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-4, top-3 |
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
@@ -79,9 +87,11 @@ Closed:
 - The top's power grid, with buses across the partitions' edges: static drop 0.50% against
   1.0%.
 - The project's own checks, each seen to fail once on a bad input
-  (`runs/2026-12-24-own-checks.rst`): floorplan, scan, spares and decap; router DRC and slack;
-  flat timing and the clk budgets; equivalence; the strict antenna deck; scan shift through
-  every chain; self-test and TAP on the routed netlists; the four-state reset check.
+  (`runs/2026-12-24-own-checks.rst`, and the pin grid in
+  `runs/2026-12-25-overflow-and-top-drc.rst`): floorplan, scan, spares and decap; router DRC
+  and slack; flat timing and the clk budgets; equivalence; the strict antenna deck; the Metal1
+  pin grid outside the kit's memories; scan shift through every chain; self-test and TAP on the
+  routed netlists; the four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
   there at commit 6560651 in 12 minutes.
 
@@ -94,7 +104,11 @@ Open, each in `signoff/pending`:
   own DRC and LVS pass; it waits on the row above. The top's other 11 LVS items pass.
 - The top's starting utilization, 23.0% against 62%: the south strip must hold `u_rbuf` and its
   access band across the whole die width.
-- The top's DRC below its density and well tables, which has not run to its end (see above).
+- The top's DRC rule `metal1_pin_Offgrid`, a fault of the sign-off command: it reads the kit's
+  memories inside the partitions as drawn, and all 14,336 markers lie inside them. The kit's
+  memory layout has Metal1 pins off the 5 nm grid. `make offgrid-check` stands in for the rule
+  on everything else, and passes.
+
 Also open:
 
 - The partition's global routing still ends 6 tracks over capacity before the detailed router
@@ -116,7 +130,7 @@ Also open:
 | `make bench` | the testbench's runs in Verilator |
 | `make test` | the CI test: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, its early constraint checks on each placed level, the layout of both levels through detailed routing, the floorplan, route, flat timing and equivalence checks, the four-state runs and the reset X check |
 | `make signoff` | the whole sign-off of both levels, the partition first, then the project's own checks of the finished layouts; the top's run gets `SIGNOFF_CORES_psf_top` cores (3), and nothing else should run beside it |
-| `make flat-timing eqcheck antenna-check scan-sim gls gls-xcheck` | the own checks one by one |
+| `make flat-timing eqcheck antenna-check offgrid-check scan-sim gls gls-xcheck` | the own checks one by one |
 
 `make test` is the test command, and `.ci/run` calls it. The tools that the project needs are
 the `signoff` command (the project's sign-off), the synthesis, layout, simulation and
