@@ -93,7 +93,7 @@ Closed:
   pin grid outside the kit's memories; scan shift through every chain; self-test and TAP on the
   routed netlists; the four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
-  there at commit 6560651 in 12 minutes.
+  there at commit f73f6c6 in 11 minutes.
 
 Open, each in `signoff/pending`:
 
