@@ -92,18 +92,21 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 	fi; \
 	exit $$status
 
-# full sign-off of both levels, the partition first, then the project's own checks of the finished
+# full sign-off of both levels, the partition first, then the top beside the project's own checks of the finished
 # layouts: floorplan, scan, spares and decap, routing, flat timing and clk, equivalence, the strict
 # antenna deck, the Metal1 pin grid, scan shift, self-test and TAP on the routed netlists, and the
 # four-state reset check
-# The top's DRC runs the kit's decks side by side over the whole die, at 8 to 15 GB each, so its
-# sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3.
+# The top's DRC runs the kit's decks side by side over the whole die, at 8 to 27 GB each, so its
+# sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3. With
+# swap beside the memory, SIGNOFF_CORES_psf_top=4 shortens it. The project's own checks read only
+# the finished layouts, so they run beside the top's sign-off, whose report follows theirs.
 SIGNOFF_CORES_psf_top ?= 3
 
 signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds
 	status=0; \
 	signoff run signoff/psf_part.toml --record || status=1; \
-	signoff run signoff/psf_top.toml --record -j $(SIGNOFF_CORES_psf_top) || status=1; \
+	signoff run signoff/psf_top.toml --record -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top.log 2>&1 & \
+	top=$$!; \
 	for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py $$level --def build/$$level/final.def --floorplan build/$$level/floorplan.def \
 	    --final || status=1; \
@@ -114,6 +117,8 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	$(MAKE) --no-print-directory antenna-check || status=1; \
 	$(MAKE) --no-print-directory offgrid-check || status=1; \
 	$(MAKE) --no-print-directory scan-sim gls gls-xcheck || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff.psf_top.log; \
 	exit $$status
 
 # The top's DRC reads the kit's memories inside the partitions as drawn, and their Metal1 pins
@@ -123,4 +128,4 @@ offgrid-check: build/psf_top/final.gds
 	python3 scripts/check_offgrid.py build/psf_top/final.gds --top psf_top
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(BENCH_DIR) $(BENCH_DIR).build.log build/ci build/signoff
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(BENCH_DIR) $(BENCH_DIR).build.log build/ci build/signoff build/signoff.psf_top.log
