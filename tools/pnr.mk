@@ -118,15 +118,19 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG1
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-# $(1) block, $(2) extra LEF views, $(3) GDS of hardened blocks
+# $(1) block, $(2) extra LEF views, $(3) GDS of hardened blocks, $(4) names of those blocks
+# The streamed GDS gets its Activ fill outside the hardened blocks, which hold their own.
 define stream_gds
 	$(KLAYOUT) -b -r flow/stream_gds.py -rd def=$(BUILD)/$(1)/final.def -rd top=$(1) \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(abspath $(CELL_LEFS) $(2))" -rd cells="$(CELL_GDS)" -rd blocks="$(3)" \
-	  -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/stream.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/stream.log; exit 1; }
+	  -rd out=$(BUILD)/$(1)/stream.gds > $(BUILD)/$(1)/stream.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/stream.log; exit 1; }
+	$(KLAYOUT) -b -r flow/active_fill.py -rd gds=$(BUILD)/$(1)/stream.gds -rd top=$(1) -rd blocks="$(4)" \
+	  -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/active_fill.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/active_fill.log; exit 1; }
+	grep -h "squares," $(BUILD)/$(1)/active_fill.log
 endef
 
-$(PART_DIR)/final.gds: flow/stream_gds.py $(PART_DIR)/final.def
+$(PART_DIR)/final.gds: flow/stream_gds.py flow/active_fill.py $(PART_DIR)/final.def
 	$(call stream_gds,psf_part)
 
 $(PART_DIR)/psf_part.gds: $(PART_DIR)/final.gds
@@ -142,8 +146,8 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(STAGE_FLOW
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(TOP_DIR)/route.odb
 	$(call run_stage,psf_top,flow/finish.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS),finish)
 
-$(TOP_DIR)/final.gds: flow/stream_gds.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
-	$(call stream_gds,psf_top,$(PART_DIR)/psf_part.lef,$(PART_DIR)/psf_part.gds)
+$(TOP_DIR)/final.gds: flow/stream_gds.py flow/active_fill.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
+	$(call stream_gds,psf_top,$(PART_DIR)/psf_part.lef,$(PART_DIR)/psf_part.gds,psf_part)
 
 # Flat timing of the whole top, one corner a session, with each level's own
 # parasitics, and the clk budgets over every sink
