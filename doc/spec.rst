@@ -632,6 +632,14 @@ Decap fills at least 5% of each partition's row area and is placed before detail
 the estimates a partition has about 1.73 mm2 of rows (2.24 mm2 less the macros), so it needs at
 least 0.087 mm2 of decap.
 
+Metal fill goes into each level's database before extraction, so that timing is signed off on
+the filled layout. Activ fill goes into each level's GDS after streaming: the kit's cells, its
+filler cells included, carry their own Activ, so the fill takes the space that no row covers
+(the strips round the memories, the core margins, and at the top the channels and bands
+without rows), in squares of 3.4 um and then 1 um, held to the kit's Activ filler rules. A
+partition's GDS holds its own fill, and the top fills only outside the partitions. The die
+must keep at least 35% Activ over its whole area and 25% in any 800 um window.
+
 Spare cells
 ~~~~~~~~~~~
 
