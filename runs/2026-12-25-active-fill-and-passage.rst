@@ -95,3 +95,32 @@ from the die's 2:1 shape and the utilization of 64%, and the memories span 784 o
 1,040 um. A wider passage needs another outline or another memory arrangement, that is, a
 new floorplan of both levels; the lanes' kept template points are the logic that a floorplan
 would have to keep in the engine band.
+
+Sign-off of both levels (runs part-6 and top-5, commit 2b32c87)
+---------------------------------------------------------------
+
+``make signoff`` ran on a fresh checkout of commit 2b32c87 from 07:40 to 12:00 UTC (260
+minutes), with ``SIGNOFF_CORES_psf_top=4``. The project's own checks now run beside the top's
+sign-off, and all passed: floorplan and route checks of both levels, flat timing and the clk
+budgets (setup +0.117 ns, hold +0.043 ns, insertion 2.873 ns, skew 0.520 ns, memory leads 0.25
+to 0.36 ns), equivalence of both levels, the strict antenna deck, the Metal1 pin grid
+(1,590,122 pins), scan shift through all 60 chains, self-test and TAP on the routed netlists,
+and the four-state reset check. The run before it (part-5, commit 77f763d) was stopped in the
+top's ninth minute, once the Activ fill was ready.
+
+- part-6: SIGNOFF OPEN, 27 checks passed, and the same figures as part-4 (setup +0.169 ns, hold
+  +0.056 ns, 27.48 mW). Its one open item is TM2.c, as before. LVS passes with the fill in
+  place, and the partition's Activ density is 36.20% (36.04% in part-4).
+- top-5: SIGNOFF OPEN, 27 checks passed: setup +0.489 ns and hold +0.071 ns on the partitions'
+  views (+0.485 and +0.054 ns in top-4, before the grid change of route-8), 120.2 mW, static
+  drop 0.50% on VSS, mutants 86.7% (26 of 30) and control 95%. Its drc is open, no longer
+  failed, on ``metal1_pin_Offgrid`` alone, which the command still marks 14,336 times inside
+  the kit's memories and which is now pending as a fault of the command. All other decks found
+  no marker, the front-end deck with the Activ fill in place. The die's Activ density is 36.09%
+  (35.45% in top-4). lvs and levels wait on the partition's TM2.c, as before.
+
+With four cores the machine's 47 GB of memory was full at times (46 GB used at the one-minute
+sampler's highest), and up to 14 GB went to the 48 GB of swap; a look at the paging rates at 09:04, with extra0 at
+19 GB beside three other decks, showed none. The decks' peaks: extra0 25.5 GB, back-end (under the
+name ``tiled``) 17.0 GB, extra3 14.9 GB, extra5 14.6 GB, extra4 12.6 GB, extra2 9.9 GB. The
+sampler was off for the run's first hour, between 07:39 and 08:39.

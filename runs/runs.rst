@@ -29,6 +29,8 @@ route-5     2b75d73   psf_top   detailed route  +0.532  0.00    +0.056  55      
 route-6     28d02d1   psf_top   detailed route  +0.509  0.00    +0.074  51        0    167,845
 route-7     f0daefd   psf_top   detailed route  +0.503  0.00    +0.093  43        0    167,866
 route-8     6560651   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,875
+route-9     2b32c87   psf_part  detailed route  +0.293  0.00    +0.074  7         0    797,320
+route-9     2b32c87   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,886
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -38,7 +40,9 @@ short of tracks); the router then ended with no violation. route-2 ran the flow 
 own scan ports and 1 ns of the reset spread kept for the partitions; the partition is that of
 route-5. route-7 reran only the top, with the edge buses of its new power grid. route-8 is the top of a CI
 run on a fresh checkout, with the rail stacks taken out of the mouths of ``u_rbuf``'s bands; its
-partition is that of route-5, whose global routing still ends 6 tracks over. The synthesis
+partition is that of route-5, whose global routing still ends 6 tracks over. route-9 is the
+layout of the ``make signoff`` of runs part-6 and top-5, on a fresh checkout with the Activ fill;
+its partition's global routing ends 6 tracks over at the first route and 7 after the repairs. The synthesis
 slack is with ideal clocks and wires estimated from fan-out, before any repair; the synthesis
 tool's own layout estimate for synth-l4 was +0.06 ns.
 
@@ -61,10 +65,19 @@ drc-2       38a1ea4   psf_top   drc only, stopped          extra decks started a
 mut-5       841d00a   psf_part  mutants only, pass         29 of 30, control 20 of 20
 top-4       d97ace6   psf_top   FAIL                       drc metal1_pin_Offgrid (kit's memories inside
                                                            the partitions); lvs, levels open
+part-5      77f763d   psf_part  OPEN                       drc TM2.c; the top's run of the same make
+                                                           signoff was stopped after 8 minutes
+part-6      2b32c87   psf_part  OPEN                       drc TM2.c
+top-5       2b32c87   psf_top   OPEN                       drc metal1_pin_Offgrid (pending); lvs, levels
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
 top's sign-off again on that checkout with three cores, so that its DRC ran to its end.
+part-5 was the first ``make signoff`` with the own checks beside the top's run; that run was
+stopped once the Activ fill was ready, so that one run would sign off the filled layout.
+part-6 and top-5 are the two runs of one ``make signoff`` on a fresh checkout of 2b32c87, with
+four cores for the top (260 minutes in all). ``runs/signoff.csv`` holds their figures, written
+by the sign-off command's ``--record``.
 
 Records
 -------
@@ -79,3 +92,5 @@ Records
   full sign-off from a clean checkout.
 - ``2026-12-25-overflow-and-top-drc.rst``: the top's global-route overflow, the partition's, and
   the top's DRC on three cores.
+- ``2026-12-25-active-fill-and-passage.rst``: the Activ fill, the partition's passage and the
+  trials against its overflow, and the sign-off of both levels on commit 2b32c87.

@@ -26,18 +26,18 @@ psf_top,bench_lanes,4
 psf_top,bench_pair_cycles,184
 psf_top,bench_workload_end_ns,387643
 psf_top,bench_workload_start_ns,318223
-psf_top,cell_area_um2,167866
+psf_top,cell_area_um2,168886
 psf_top,clean_cycles_over_budget,0
 psf_top,core_area_um2,8.90437e+06
 psf_top,die_area_um2,8.90437e+06
 psf_top,excepted_endpoints,2912
 psf_top,exceptions,20
-psf_top,hold_slack_ns,0.05362
+psf_top,hold_slack_ns,0.070608
 psf_top,max_delays_ns,94.8
 psf_top,pair_cycles_over_budget,0
 psf_top,period_ns,7.8125
-psf_top,power_mw,120.236
-psf_top,setup_slack_ns,0.485227
+psf_top,power_mw,120.233
+psf_top,setup_slack_ns,0.489321
 psf_top,synth_cells,5646
 psf_top,timed_endpoints,14476
-psf_top,wire_length_um,870282
+psf_top,wire_length_um,865505

@@ -9,62 +9,59 @@ partitions (`psf_part`, `u_part0` to `u_part3`) under a shared top (`psf_top`), 
 
 ![Finished top level](doc/layout_psf_top.png)
 
-The picture is the finished top at commit f0daefd (run route-7): the four partitions in a row
+The picture is the finished top of run top-5 (commit 2b32c87; the picture drawn at f0daefd,
+run route-7, is the same file): the four partitions in a row
 under the north band of port buffers, `u_rbuf` in the south strip across the first channel, the
 TopMetal2 straps, and the ground and supply buses across the partitions' south and north edges.
 The finished partition is in `doc/layout_psf_part.png`.
 
 **Status: not signed off.** Both levels are routed, filled and merged into one GDS at full
-size. `make signoff` ran once on a fresh checkout of commit d97ace6 and produced the whole
-sign-off report of each level and the project's own checks. The partition's run (part-4) ends
-SIGNOFF OPEN, and its one open item is the kit's global TopMetal2 density, which its own GDS
-can't meet while its limits stop its supply at TopMetal1. The top's sign-off was run again on
-that checkout with three cores (top-4), so that its DRC ran to its end. It passes 27 checks,
-among them timing, electrical, clocks, routing, antennas, static IR drop, gate-level
-simulation, coverage, mutants and every DRC deck of the kit but one rule. That rule,
-`metal1_pin_Offgrid`, marks only the kit's memories inside the partitions, which the sign-off
-command reads as drawn there although it takes the kit's memories as black boxes everywhere
-else. It is pending as a fault of the command, and an own check of the Metal1 pin grid stands in
-for it. The top's LVS of the partitions waits on the partition's density item. All of the
-project's own checks passed. The RTL is frozen at commit 42cee86.
-
-Since d97ace6 the top's grid leaves the rail stacks out of the mouths of `u_rbuf`'s bands, so
-that the top's global routing ends with no overflow (commit 6560651, run route-8). That layout
-has passed CI but has not been through the sign-off command.
+size. `make signoff` ran on a fresh checkout of commit 2b32c87 and produced the whole sign-off
+report of each level and the project's own checks (runs part-6 and top-5). The partition's run
+ends SIGNOFF OPEN, and its one open item is the kit's global TopMetal2 density, which its own
+GDS can't meet while its limits stop its supply at TopMetal1. The top's run (top-5, four cores, 260 minutes for the whole `make
+signoff`) ends SIGNOFF OPEN with 27 checks passed, among them timing, electrical, clocks,
+routing, antennas, static IR drop, gate-level simulation, coverage, mutants and every DRC deck
+of the kit but one rule. That rule, `metal1_pin_Offgrid`, marks only the kit's memories inside
+the partitions, which the sign-off command reads as drawn there although it takes the kit's
+memories as black boxes everywhere else. It is pending as a fault of the command, and an own
+check of the Metal1 pin grid stands in for it. The top's LVS of the partitions waits on the
+partition's density item. All of the project's own checks passed. The RTL
+is frozen at commit 42cee86.
 
 ## Targets and results
 
-Sign-off figures are from runs part-4 and top-3, both made by `make signoff` on a fresh
-checkout of commit d97ace6, and from top-4, the top's sign-off again on that checkout, which
-gave the same figures as top-3 and the top's whole DRC. Flat timing, clock, layout and the other own figures are from the
+Sign-off figures are from runs part-6 and top-5, both made by one `make signoff` on a fresh
+checkout of commit 2b32c87. Flat timing, clock, layout and the other own figures are from the
 same `make signoff`. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
 for hold.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.169 ns partition; +0.485 ns top on the partitions' views; +0.117 ns flat over the whole top | part-4, top-3; `make flat-timing` |
-| hold | no violation, every mode | +0.056 ns partition; +0.054 ns top; +0.048 ns flat | part-4, top-3; `make flat-timing` |
-| clk insertion / skew | at most 5.1 ns / 0.7 ns over every sink, flat | 2.875 ns / 0.522 ns over the registers | `make flat-timing` |
+| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.169 ns partition; +0.489 ns top on the partitions' views; +0.117 ns flat over the whole top | part-6, top-5; `make flat-timing` |
+| hold | no violation, every mode | +0.056 ns partition; +0.071 ns top; +0.043 ns flat | part-6, top-5; `make flat-timing` |
+| clk insertion / skew | at most 5.1 ns / 0.7 ns over every sink, flat | 2.873 ns / 0.520 ns over the registers | `make flat-timing` |
 | memory clock lead | 0.2 to 0.4 ns ahead of its registers | 0.25 to 0.36 ns, all 17 memories | `make flat-timing` |
-| clean pulse rate | 144/L + 10 cycles | 46.00 cycles at L = 4 | part-4, bench `test=clean` |
-| pileup pair | 4 (144/L + 10) cycles | 184.00 cycles at L = 4 | part-4, bench `test=workload` |
-| cells per partition | about 28,000 | 32,850 (L = 4) | part-4 |
-| cells in the top | about 16,000 | 5,646 | top-3 |
+| clean pulse rate | 144/L + 10 cycles | 46.00 cycles at L = 4 | part-6, bench `test=clean` |
+| pileup pair | 4 (144/L + 10) cycles | 184.00 cycles at L = 4 | part-6, bench `test=workload` |
+| cells per partition | about 28,000 | 32,850 (L = 4) | part-6 |
+| cells in the top | about 16,000 | 5,646 | top-5 |
 | partition utilization | 64% at the start | 64.1% at the floorplan, 69.5% placed | `check_floorplan.py --final` |
 | top utilization | 62% at the start | 23.0% at the floorplan (**missed**, pending) | `check_floorplan.py --final` |
 | channels between partitions | at most 30 um | 19.68 um | `check_floorplan.py --final` |
 | outline | twice as wide as tall | 4221.60 x 2109.24 um, 8,904,368 um2 (2.001) | `doc/spec.rst` |
 | scan chains | at most 600 flops | 536 (partition), 442 (top); all 60 of the top shift as traced | `make scan-sim` |
-| spare cells | at least 1%, every point within 150 um | 1.21%, 130 um (partition); 3.96%, 142 um (top) | `check_floorplan.py --final` |
+| spare cells | at least 1%, every point within 150 um | 1.21%, 130 um (partition); 3.90%, 142 um (top) | `check_floorplan.py --final` |
 | decap | at least 5% of partition rows | 5.10% (partition), 40.8% (top) | `check_floorplan.py --final` |
-| static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 0.50% top (VSS; VDD 0.29%) | part-4, top-3 |
-| DRC | clean | partition clean but its own TopMetal2 density (pending); top clean in all ten decks (density: Activ 35.45%, TopMetal2 47.41%) but `metal1_pin_Offgrid`, whose 14,336 markers all lie inside the kit's memories in the partitions (pending, a fault of the command) | part-4, top-4 |
-| Metal1 pins on the 5 nm grid, outside the kit's memories | no pin off the grid | 1,589,698 pins, none off the grid | `make offgrid-check` on the GDS of d97ace6 |
-| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-4, top-3 |
+| static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 0.50% top (VSS; VDD 0.29%) | part-6, top-5 |
+| DRC | clean | partition clean but its own TopMetal2 density (pending); top clean in all ten decks (density: Activ 36.09%, TopMetal2 47.41%) but `metal1_pin_Offgrid`, whose 14,336 markers all lie inside the kit's memories in the partitions (pending, a fault of the command) | part-6, top-5 |
+| Activ density | 35% to 55% of the die | 36.20% partition, 36.09% top, with 0.16% and 0.51% of Activ fill | part-6, top-5 (density deck) |
+| Metal1 pins on the 5 nm grid, outside the kit's memories | no pin off the grid | 1,590,122 pins, none off the grid | `make offgrid-check` on the GDS of 2b32c87 |
+| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-6, top-5 |
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
 | MBIST and TAP on the final netlists | pass | pass, with fault injection | `make gls` |
-| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 96.7% partition, 86.7% top | part-4, mut-5, top-3 |
+| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 96.7% partition, 86.7% top | part-6, mut-5, top-5 |
 
 Short excerpts of the sign-off reports are in `runs/signoff/`, and every run is in
 `runs/runs.rst` with a record of what failed and why.
@@ -83,7 +80,9 @@ Closed:
   survivor changes nothing at the ports (`tests/cases/README.rst`).
 - The layout flow of both levels to a routed, filled, merged GDS: constraints by mode,
   synthesis, floorplan, power grid, scan, spares, clock trees with the memories' clock lead,
-  routing with antenna repair, decap, fill and the partition's views, one corner a session.
+  routing with antenna repair, decap, metal fill in the database, Activ fill in the GDS
+  (`runs/2026-12-25-active-fill-and-passage.rst`) and the partition's views, one corner a
+  session.
 - The top's power grid, with buses across the partitions' edges: static drop 0.50% against
   1.0%.
 - The project's own checks, each seen to fail once on a bad input
@@ -93,7 +92,7 @@ Closed:
   pin grid outside the kit's memories; scan shift through every chain; self-test and TAP on the
   routed netlists; the four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
-  there at commit f73f6c6 in 11 minutes.
+  there at commit 2b32c87 in 13 minutes.
 
 Open, each in `signoff/pending`:
 
@@ -111,13 +110,12 @@ Open, each in `signoff/pending`:
 
 Also open:
 
-- The partition's global routing still ends 6 tracks over capacity before the detailed router
-  clears it, at the north-east corner of `u_tpl_b` and at its pin edge. No change on Metal1 to
-  Metal5 alone has reached zero (`runs/2026-12-25-overflow-and-top-drc.rst`). The top's ends
-  with none since commit 6560651 (run route-8), a layout that the sign-off command has not run
-  on yet.
-- The die's Activ density has little margin over the kit's 35% minimum, without active fill
-  beyond decap.
+- The partition's global routing still ends 7 tracks over capacity before the detailed router
+  clears it, in gcells that the memories' edges cut beside and above `u_tpl_b`. The whole
+  cross-section of the passage east of the memory stack is full there; no change on Metal1 to
+  Metal5 reached zero after the repairs on two placement draws, and the spread between draws is
+  larger than any gain (`runs/2026-12-25-active-fill-and-passage.rst`). A wider passage needs a
+  new floorplan of both levels. The top's global routing ends with none.
 
 ## Using the repository
 
@@ -129,7 +127,7 @@ Also open:
 | `make abstract pictures` | the partition's views for the top, and the layout pictures |
 | `make bench` | the testbench's runs in Verilator |
 | `make test` | the CI test: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, its early constraint checks on each placed level, the layout of both levels through detailed routing, the floorplan, route, flat timing and equivalence checks, the four-state runs and the reset X check |
-| `make signoff` | the whole sign-off of both levels, the partition first, then the project's own checks of the finished layouts; the top's run gets `SIGNOFF_CORES_psf_top` cores (3), and nothing else should run beside it |
+| `make signoff` | the whole sign-off of both levels, the partition first, then the top's beside the project's own checks of the finished layouts; the top's run gets `SIGNOFF_CORES_psf_top` cores (3; run top-5 had 4, with 48 GB of swap beside 47 GB of memory), and nothing else should run beside it |
 | `make flat-timing eqcheck antenna-check offgrid-check scan-sim gls gls-xcheck` | the own checks one by one |
 
 `make test` is the test command, and `.ci/run` calls it. The tools that the project needs are
