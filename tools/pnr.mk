@@ -98,6 +98,11 @@ TOP_LAYOUT_SDC ?= constraints/psf_top_layout.sdc
 STAGE_FLOW := flow/common.tcl flow/stages.tcl
 
 cts: $(PART_DIR)/cts.def $(TOP_DIR)/cts.def
+# each level's global-route overflow, read from the router's log for the project's route check
+ROUTE_FIGURES := $(PART_DIR)/route_overflow.txt $(TOP_DIR)/route_overflow.txt
+$(PART_DIR)/route_overflow.txt $(TOP_DIR)/route_overflow.txt: $(BUILD)/%/route_overflow.txt: $(BUILD)/%/route.def tools/route_overflow.py
+	python3 tools/route_overflow.py $(@D)/route.log > $@.tmp
+	mv $@.tmp $@
 route: $(PART_DIR)/route.def $(TOP_DIR)/route.def
 gds: $(PART_DIR)/final.gds $(PART_DIR)/psf_part.gds $(PART_VIEWS) $(TOP_DIR)/final.gds
 
