@@ -57,7 +57,7 @@ ifneq ($(wildcard tools/pnr.mk),)
 EARLY_DB_psf_part ?= build/psf_part/place.def
 EARLY_DB_psf_top ?= build/psf_top/place.def
 LAYOUT_CHECKS ?= $(LEVELS)
-LAYOUT_RESULTS ?= build/psf_part/final.def build/psf_top/final.def
+LAYOUT_RESULTS ?= build/psf_part/final.def build/psf_top/final.def $(ROUTE_FIGURES)
 endif
 EARLY_DB_psf_part ?= build/psf_part/synth.v
 EARLY_DB_psf_top ?= build/psf_top/synth.v
@@ -102,7 +102,8 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 # the finished layouts, so they run beside the top's sign-off, whose report follows theirs.
 SIGNOFF_CORES_psf_top ?= 3
 
-signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds
+signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds \
+  $(ROUTE_FIGURES)
 	status=0; \
 	signoff run signoff/psf_part.toml --record || status=1; \
 	signoff run signoff/psf_top.toml --record -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top.log 2>&1 & \

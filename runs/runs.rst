@@ -94,3 +94,5 @@ Records
   the top's DRC on three cores.
 - ``2026-12-25-active-fill-and-passage.rst``: the Activ fill, the partition's passage and the
   trials against its overflow, and the sign-off of both levels on commit 2b32c87.
+- ``2026-12-25-passage-placement-trials.rst``: placement and memory-stack trials against the
+  partition's global-route overflow, and the overflow as a listed miss with its own check.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fail a routed level on router DRC violations, antenna violations or negative slack after detailed routing."""
+"""Fail a routed level on global-route overflow, router DRC violations, antenna violations or negative
+slack after detailed routing."""
 
 import argparse
 import re
@@ -19,7 +20,7 @@ def pending_keys():
 
 
 def named(level, check, keys):
-    return any(key in (level, f"{level}:{check}") or f"{level}:{check}".startswith(key.rstrip("*")) and key.endswith("*")
+    return any(key in (level, f"{level}:{check}", f"{level}_{check}") or f"{level}:{check}".startswith(key.rstrip("*")) and key.endswith("*")
                for key in keys)
 
 
@@ -48,6 +49,23 @@ def main():
         violations = [line for line in drc.read_text().splitlines() if line.startswith("violation type")]
         text = drc.read_text().strip()
         item(not text, "router DRC", f"{len(violations)} violations in {drc.name}" if text else "empty report")
+
+    # global-route overflow against the adjusted capacity, at the first route and after the repairs
+    figures_path = results / "route_overflow.txt"
+    figures = {}
+    if figures_path.exists():
+        for line in figures_path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and not line.startswith("#") and fields[1].isdigit():
+                figures[fields[0]] = int(fields[1])
+    keys_needed = ("first_route_tracks", "repaired_tracks", "repaired_edges")
+    if not all(key in figures for key in keys_needed):
+        item(False, "global route", f"no overflow figures in {figures_path}")
+    else:
+        first, after, edges = (figures[key] for key in keys_needed)
+        item(first == 0 and after == 0, "global route",
+             f"{first} tracks over the adjusted capacity at the first route, {after} on {edges} gcell edges "
+             "after the repairs", "global_route_overflow")
 
     # slack and antennas after the detailed route
     log = results / "route.log"

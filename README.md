@@ -26,8 +26,10 @@ of the kit but one rule. That rule, `metal1_pin_Offgrid`, marks only the kit's m
 the partitions, which the sign-off command reads as drawn there although it takes the kit's
 memories as black boxes everywhere else. It is pending as a fault of the command, and an own
 check of the Metal1 pin grid stands in for it. The top's LVS of the partitions waits on the
-partition's density item. All of the project's own checks passed. The RTL
-is frozen at commit 42cee86.
+partition's density item. All of the project's own checks passed in that run. The route check
+has since also read the global-route overflow: the partition's global routing ends 6 to 7 tracks
+over the adjusted capacity before the detailed router clears it, a listed miss after 27 layout
+trials. The RTL is frozen at commit 42cee86.
 
 ## Targets and results
 
@@ -58,6 +60,7 @@ for hold.
 | Activ density | 35% to 55% of the die | 36.20% partition, 36.09% top, with 0.16% and 0.51% of Activ fill | part-6, top-5 (density deck) |
 | Metal1 pins on the 5 nm grid, outside the kit's memories | no pin off the grid | 1,590,122 pins, none off the grid | `make offgrid-check` on the GDS of 2b32c87 |
 | LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-6, top-5 |
+| global-route overflow | none before detailed routing | partition 6 tracks at the first route, 7 after the repairs, all with free tracks (pending); top none; the detailed router ends with no violation at both levels | route-9 (commit 2b32c87); `scripts/check_route.py` on that layout |
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
 | MBIST and TAP on the final netlists | pass | pass, with fault injection | `make gls` |
@@ -86,11 +89,12 @@ Closed:
 - The top's power grid, with buses across the partitions' edges: static drop 0.50% against
   1.0%.
 - The project's own checks, each seen to fail once on a bad input
-  (`runs/2026-12-24-own-checks.rst`, and the pin grid in
-  `runs/2026-12-25-overflow-and-top-drc.rst`): floorplan, scan, spares and decap; router DRC
-  and slack; flat timing and the clk budgets; equivalence; the strict antenna deck; the Metal1
-  pin grid outside the kit's memories; scan shift through every chain; self-test and TAP on the
-  routed netlists; the four-state reset check.
+  (`runs/2026-12-24-own-checks.rst`, the pin grid in `runs/2026-12-25-overflow-and-top-drc.rst`
+  and the global-route overflow in `runs/2026-12-25-passage-placement-trials.rst`): floorplan,
+  scan, spares and decap; global-route overflow, router DRC and slack; flat timing and the clk
+  budgets; equivalence; the strict antenna deck; the Metal1 pin grid outside the kit's
+  memories; scan shift through every chain; self-test and TAP on the routed netlists; the
+  four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
   there at commit 2b32c87 in 13 minutes.
 
@@ -107,15 +111,17 @@ Open, each in `signoff/pending`:
   memories inside the partitions as drawn, and all 14,336 markers lie inside them. The kit's
   memory layout has Metal1 pins off the 5 nm grid. `make offgrid-check` stands in for the rule
   on everything else, and passes.
-
-Also open:
-
-- The partition's global routing still ends 7 tracks over capacity before the detailed router
-  clears it, in gcells that the memories' edges cut beside and above `u_tpl_b`. The whole
-  cross-section of the passage east of the memory stack is full there; no change on Metal1 to
-  Metal5 reached zero after the repairs on two placement draws, and the spread between draws is
-  larger than any gain (`runs/2026-12-25-active-fill-and-passage.rst`). A wider passage needs a
-  new floorplan of both levels. The top's global routing ends with none.
+- The partition's global-route overflow (`psf_part_global_route_overflow`): 6 tracks over the
+  adjusted capacity at the first route and 7 after the repairs, before the detailed router
+  ends with no violation. They lie in gcells that the memories' edges cut beside and above
+  `u_tpl_b`, where the whole cross-section of the passage east of the memory stack is full, and
+  the router finds free tracks on all of them. 27 layout trials on up to two placement draws
+  each (grid, clock roots, band heights, memory offsets, layer margins, placement fences and
+  density, and `u_tpl_b` north of `u_tpl_a`) did not reach zero, and the spread between draws is
+  larger than any gain (`runs/2026-12-25-active-fill-and-passage.rst`,
+  `runs/2026-12-25-passage-placement-trials.rst`). The outline is fixed since RTL freeze. The
+  route check (`scripts/check_route.py`) fails on any overflow that the pending list does not
+  name; the top's global routing ends with none.
 
 ## Using the repository
 
