@@ -76,6 +76,7 @@
       
       "+test=burst",
       "+test=results",
+      "+test=backup",
       "+test=reset",
       "+test=ring",
       "+test=tap",

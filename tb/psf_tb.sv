@@ -182,6 +182,8 @@ module psf_tb;
   int          results_checked;
   int          res_ready_percent;
   bit          res_stall;
+  int          res_pulse_period;
+  int          res_pulse_wait;
 
   // configuration ring
   frame_t   ring_tx [$];
@@ -524,7 +526,11 @@ module psf_tb;
     forever begin
       @(posedge clk);
       #(drive_ns);
-      res_ready = !res_stall && ($urandom_range(99) < res_ready_percent);
+      if (res_pulse_period > 0) begin
+        res_ready = res_pulse_wait == 0;
+        res_pulse_wait = res_ready ? res_pulse_period - 1 : res_pulse_wait - 1;
+      end else
+        res_ready = !res_stall && ($urandom_range(99) < res_ready_percent);
     end
   endtask
 
@@ -1892,6 +1898,59 @@ module psf_tb;
       fail($sformatf("MBIST_STATUS %b after RUN = 0", status));
   endtask
 
+  // The results of u_part2 alone fill u_rbuf, its holding register, the prefetch FIFO and the
+  // merger's edge stage, and leave the partition's output FIFO empty. Single res_ready pulses then
+  // take a word every PASS_CYCLES + 1 cycles while the partition sends one result a pass, so each
+  // pop comes a cycle later against the results. Once in the sweep a pop falls in the cycle of a new
+  // result while the FIFO holds a single word.
+  task automatic test_backup();
+    localparam int RESULT_PATH_WORDS = 517;
+    localparam int EDGE_WORDS = 2;
+    localparam int SWEEP_WINDOWS = 56;
+    logic [63:0] level;
+    logic [63:0] status;
+    int fill;
+    int accepted;
+    int first_checked;
+    load_set("clean");
+    only_pad = 3;
+    load_config(1'b1);
+    first_checked = results_checked;
+
+    // result path full, the engine idle
+    fill = RESULT_PATH_WORDS + EDGE_WORDS;
+    res_stall = 1'b1;
+    for (int w = 0; w < fill; w++)
+      queue_window(2, w % 32);
+    wait_digitizers(drain_limit(fill));
+    clk_cycles((WINDOWS + 4) * PASS_CYCLES);
+    reg_read(3, REG_STATUS, status);
+    if (status[8:0] !== 9'h0)
+      fail($sformatf("partition 2: STATUS %h after its windows were done", status[15:0]));
+    reg_read(0, REG_RESULT_LEVEL, level);
+    $display("RESULT_LEVEL %0d after %0d results of partition 2", level, fill);
+    if (level < 512 || level > RESULT_PATH_WORDS)
+      fail($sformatf("RESULT_LEVEL %0d with the result path full", level));
+
+    // Pops one cycle slower than the results. The first comes between the first two new results,
+    // when the FIFO holds one word.
+    accepted = windows_in[2];
+    for (int w = 0; w < SWEEP_WINDOWS; w++)
+      queue_window(2, (fill + w) % 32);
+    wait (windows_in[2] != accepted);
+    clk_cycles(PASS_CYCLES + 40);
+    res_pulse_wait = 0;
+    res_pulse_period = PASS_CYCLES + 1;
+    clk_cycles((SWEEP_WINDOWS + 4) * (PASS_CYCLES + 1));
+    res_pulse_period = 0;
+    clk_slot();
+    res_stall = 1'b0;
+    wait_drained(drain_limit(fill));
+    if (results_checked - first_checked != fill + SWEEP_WINDOWS)
+      fail($sformatf("partition 2: %0d results checked, %0d windows sent",
+                     results_checked - first_checked, fill + SWEEP_WINDOWS));
+  endtask
+
   // One write per node is cut by a reset at a swept time. The nodes' frames go back to back, node 4
   // first, so that in each step the four nodes see the reset at offsets twelve ring cycles apart.
   task automatic sweep_ring_reset();
@@ -2223,6 +2282,8 @@ module psf_tb;
     results_checked = 0;
     res_ready_percent = 100;
     res_stall = 1'b0;
+    res_pulse_period = 0;
+    res_pulse_wait = 0;
     ring_next_tag = 0;
     ring_next_id = 0;
     ring_refusals = 0;
@@ -2306,6 +2367,7 @@ module psf_tb;
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "mixed": test_mixed();
+      "backup": test_backup();
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     end_run();
