@@ -1,4 +1,4 @@
-The partition's passage: placement trials, and the overflow as a listed miss
+The partition's passage, the top's mutants, and a sign-off on commit 8e5fc87
 ============================================================================
 
 The partition's global routing ends 6 tracks over the adjusted capacity at the first route and
@@ -84,3 +84,54 @@ listed (FAIL, 6 tracks at the first route, 7 after the repairs), and on a result
 without the figures file (FAIL); the step that writes the figures stops with an error on a copy
 of the partition's routing log cut after its first 60 lines. With the row listed it reports the item
 as OPEN and passes; on the top's figures it passes with 0 and 0.
+
+Sign-off of both levels (runs part-7 and top-6, commit 8e5fc87)
+---------------------------------------------------------------
+
+``make signoff`` ran on a fresh checkout of commit 8e5fc87 from 12:48 to 16:59 UTC (251
+minutes), with ``SIGNOFF_CORES_psf_top=4``. The layout is that of 2b32c87: the final DEF files
+of both levels are the same files, and the GDS differ only in the date of their header. The
+sign-off figures in ``runs/signoff.csv`` came out unchanged.
+
+- part-7: SIGNOFF OPEN, 27 checks passed, open only on TM2.c (setup +0.169 ns, hold +0.056 ns,
+  27.48 mW, mutants 29 of 30 with all 20 control mutants).
+- top-6: SIGNOFF OPEN, 27 checks passed (setup +0.489 ns, hold +0.071 ns, 120.2 mW, static drop
+  0.50% on VSS and 0.29% on VDD, mutants 26 of 30, control 19 of 20). Its drc tried
+  ``metal1_pin_Offgrid`` again and found the same 14,336 markers inside the kit's memories in
+  the partitions; the rule stays pending as a fault of the command. lvs and levels wait on the
+  partition's TM2.c.
+- All own checks passed, the route check now with the global-route overflow: the partition's
+  item is OPEN as listed (6 and 7 tracks), the top's passes with none. Flat setup +0.117 ns and
+  hold +0.043 ns, clk insertion 2.873 ns and skew 0.520 ns, memory leads 0.25 to 0.36 ns,
+  equivalence, the strict antenna deck, 1,590,122 Metal1 pins on the grid, scan shift through
+  60 chains, self-test and TAP on the routed netlists and the reset X check.
+
+The top's mutants (run mut-6, commit 9681e6e)
+---------------------------------------------
+
+The top's mutation check left four survivors and one control survivor in runs top-5 and top-6.
+The control survivor, the output FIFO of ``u_part2`` putting a new result in its ring while a
+pop empties its one word, broke the order of results, which the interface specification keeps
+within a partition, but no run of the bench met that cycle. The new ``backup`` run meets it
+once, by popping one cycle slower than the partition makes results, and fails on that mutant
+(two results swap order). The other four change nothing at the ports, and
+``tests/cases/README.rst`` says why for each.
+
+mut-6 ran the bench, mutation and coverage checks of both levels on commit 9681e6e, beside
+top-6 and with three cores:
+
+========  ================  =================  ======================  ===================
+level     bench             mutants            control                 coverage
+========  ================  =================  ======================  ===================
+psf_top   16 of 16 items    26 of 30           20 of 20 (was 19)       lines 99.6%
+psf_part  14 of 14 items    28 of 30           20 of 20                lines 99.6%
+========  ================  =================  ======================  ===================
+
+The partition's second survivor in mut-6, the March engine of ``u_tpl_b`` with its active flag
+changed, is one that part-6 and part-7 proved equivalent. In mut-6 the proof of that mutant
+did not finish within its limit, so it counted as a survivor; the partition's bench is the same
+as in part-7, since ``backup`` is a run of the top only. The figure of part-7 (29 of 30) is the
+one in the README. The ``backup`` run reaches its cycle only while a result leaves the
+partition about 72 cycles after its window's last beat and a pass takes 46 cycles; with other
+timing it would pass without reaching it.
+

@@ -31,6 +31,8 @@ route-7     f0daefd   psf_top   detailed route  +0.503  0.00    +0.093  43      
 route-8     6560651   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,875
 route-9     2b32c87   psf_part  detailed route  +0.293  0.00    +0.074  7         0    797,320
 route-9     2b32c87   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,886
+route-10    8e5fc87   psf_part  detailed route  +0.293  0.00    +0.074  7         0    797,320
+route-10    8e5fc87   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,886
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -42,7 +44,9 @@ route-5. route-7 reran only the top, with the edge buses of its new power grid. 
 run on a fresh checkout, with the rail stacks taken out of the mouths of ``u_rbuf``'s bands; its
 partition is that of route-5, whose global routing still ends 6 tracks over. route-9 is the
 layout of the ``make signoff`` of runs part-6 and top-5, on a fresh checkout with the Activ fill;
-its partition's global routing ends 6 tracks over at the first route and 7 after the repairs. The synthesis
+its partition's global routing ends 6 tracks over at the first route and 7 after the repairs.
+route-10 is the layout of the ``make signoff`` of runs part-7 and top-6 on a fresh checkout of
+8e5fc87; its final DEF files equal those of route-9. The synthesis
 slack is with ideal clocks and wires estimated from fan-out, before any repair; the synthesis
 tool's own layout estimate for synth-l4 was +0.06 ns.
 
@@ -69,6 +73,14 @@ part-5      77f763d   psf_part  OPEN                       drc TM2.c; the top's 
                                                            signoff was stopped after 8 minutes
 part-6      2b32c87   psf_part  OPEN                       drc TM2.c
 top-5       2b32c87   psf_top   OPEN                       drc metal1_pin_Offgrid (pending); lvs, levels
+drc-3       2b32c87   psf_top   drc only, stopped          stopped after a few minutes, before any deck ended
+part-7      8e5fc87   psf_part  OPEN                       drc TM2.c
+top-6       8e5fc87   psf_top   OPEN                       drc metal1_pin_Offgrid (pending, tried again);
+                                                           lvs, levels
+mut-6       9681e6e   psf_top   bench, mutants, coverage   26 of 30, control 20 of 20
+                                only, pass
+mut-6       9681e6e   psf_part  bench, mutants, coverage   28 of 30 (one proof undecided), control 20
+                                only, pass                 of 20
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -76,8 +88,13 @@ top's sign-off again on that checkout with three cores, so that its DRC ran to i
 part-5 was the first ``make signoff`` with the own checks beside the top's run; that run was
 stopped once the Activ fill was ready, so that one run would sign off the filled layout.
 part-6 and top-5 are the two runs of one ``make signoff`` on a fresh checkout of 2b32c87, with
-four cores for the top (260 minutes in all). ``runs/signoff.csv`` holds their figures, written
-by the sign-off command's ``--record``.
+four cores for the top (260 minutes in all). part-7 and top-6 are the two runs of one ``make
+signoff`` on a fresh checkout of 8e5fc87 (251 minutes), whose layout is that of 2b32c87 and
+whose figures equal theirs. ``runs/signoff.csv`` holds their figures, written by the sign-off
+command's ``--record``, and top-6 left it unchanged. mut-6 ran the bench, mutation and
+coverage checks of both levels on the testbench with its ``backup`` run, beside top-6. drc-3,
+a top-level DRC run on the checkout of top-5, started to try the pending rule again, was
+stopped after a few minutes in favour of top-6, which tried it in full.
 
 Records
 -------
@@ -95,4 +112,5 @@ Records
 - ``2026-12-25-active-fill-and-passage.rst``: the Activ fill, the partition's passage and the
   trials against its overflow, and the sign-off of both levels on commit 2b32c87.
 - ``2026-12-25-passage-placement-trials.rst``: placement and memory-stack trials against the
-  partition's global-route overflow, and the overflow as a listed miss with its own check.
+  partition's global-route overflow, the overflow as a listed miss with its own check, the
+  top's mutants and the ``backup`` run, and the sign-off of both levels on commit 8e5fc87.

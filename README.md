@@ -9,45 +9,47 @@ partitions (`psf_part`, `u_part0` to `u_part3`) under a shared top (`psf_top`), 
 
 ![Finished top level](doc/layout_psf_top.png)
 
-The picture is the finished top of run top-5 (commit 2b32c87; the picture drawn at f0daefd,
+The picture is the finished top of runs top-5 and top-6 (commits 2b32c87 and 8e5fc87, whose layouts are the same; the picture drawn at f0daefd,
 run route-7, is the same file): the four partitions in a row
 under the north band of port buffers, `u_rbuf` in the south strip across the first channel, the
 TopMetal2 straps, and the ground and supply buses across the partitions' south and north edges.
 The finished partition is in `doc/layout_psf_part.png`.
 
 **Status: not signed off.** Both levels are routed, filled and merged into one GDS at full
-size. `make signoff` ran on a fresh checkout of commit 2b32c87 and produced the whole sign-off
-report of each level and the project's own checks (runs part-6 and top-5). The partition's run
+size. `make signoff` ran on a fresh checkout of commit 8e5fc87 and produced the whole sign-off
+report of each level and the project's own checks (runs part-7 and top-6, with the same figures
+as runs part-6 and top-5 on commit 2b32c87). The partition's run
 ends SIGNOFF OPEN, and its one open item is the kit's global TopMetal2 density, which its own
-GDS can't meet while its limits stop its supply at TopMetal1. The top's run (top-5, four cores, 260 minutes for the whole `make
+GDS can't meet while its limits stop its supply at TopMetal1. The top's run (top-6, four cores, 251 minutes for the whole `make
 signoff`) ends SIGNOFF OPEN with 27 checks passed, among them timing, electrical, clocks,
 routing, antennas, static IR drop, gate-level simulation, coverage, mutants and every DRC deck
 of the kit but one rule. That rule, `metal1_pin_Offgrid`, marks only the kit's memories inside
 the partitions, which the sign-off command reads as drawn there although it takes the kit's
 memories as black boxes everywhere else. It is pending as a fault of the command, and an own
-check of the Metal1 pin grid stands in for it. The top's LVS of the partitions waits on the
+check of the Metal1 pin grid stands in for it. Run top-6 tried the rule again and found the
+same 14,336 markers. The top's LVS of the partitions waits on the
 partition's density item. All of the project's own checks passed in that run. The route check
-has since also read the global-route overflow: the partition's global routing ends 6 to 7 tracks
+now also reads the global-route overflow: the partition's global routing ends 6 to 7 tracks
 over the adjusted capacity before the detailed router clears it, a listed miss after 27 layout
 trials. The RTL is frozen at commit 42cee86.
 
 ## Targets and results
 
-Sign-off figures are from runs part-6 and top-5, both made by one `make signoff` on a fresh
-checkout of commit 2b32c87. Flat timing, clock, layout and the other own figures are from the
+Sign-off figures are from runs part-7 and top-6, both made by one `make signoff` on a fresh
+checkout of commit 8e5fc87, and equal to those of runs part-6 and top-5 on commit 2b32c87. Flat timing, clock, layout and the other own figures are from the
 same `make signoff`. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner
 for hold.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.169 ns partition; +0.489 ns top on the partitions' views; +0.117 ns flat over the whole top | part-6, top-5; `make flat-timing` |
-| hold | no violation, every mode | +0.056 ns partition; +0.071 ns top; +0.043 ns flat | part-6, top-5; `make flat-timing` |
+| core clock, setup | 7.8125 ns (128 MHz), every mode | +0.169 ns partition; +0.489 ns top on the partitions' views; +0.117 ns flat over the whole top | part-7, top-6; `make flat-timing` |
+| hold | no violation, every mode | +0.056 ns partition; +0.071 ns top; +0.043 ns flat | part-7, top-6; `make flat-timing` |
 | clk insertion / skew | at most 5.1 ns / 0.7 ns over every sink, flat | 2.873 ns / 0.520 ns over the registers | `make flat-timing` |
 | memory clock lead | 0.2 to 0.4 ns ahead of its registers | 0.25 to 0.36 ns, all 17 memories | `make flat-timing` |
-| clean pulse rate | 144/L + 10 cycles | 46.00 cycles at L = 4 | part-6, bench `test=clean` |
-| pileup pair | 4 (144/L + 10) cycles | 184.00 cycles at L = 4 | part-6, bench `test=workload` |
-| cells per partition | about 28,000 | 32,850 (L = 4) | part-6 |
-| cells in the top | about 16,000 | 5,646 | top-5 |
+| clean pulse rate | 144/L + 10 cycles | 46.00 cycles at L = 4 | part-7, bench `test=clean` |
+| pileup pair | 4 (144/L + 10) cycles | 184.00 cycles at L = 4 | part-7, bench `test=workload` |
+| cells per partition | about 28,000 | 32,850 (L = 4) | part-7 |
+| cells in the top | about 16,000 | 5,646 | top-6 |
 | partition utilization | 64% at the start | 64.1% at the floorplan, 69.5% placed | `check_floorplan.py --final` |
 | top utilization | 62% at the start | 23.0% at the floorplan (**missed**, pending) | `check_floorplan.py --final` |
 | channels between partitions | at most 30 um | 19.68 um | `check_floorplan.py --final` |
@@ -55,16 +57,16 @@ for hold.
 | scan chains | at most 600 flops | 536 (partition), 442 (top); all 60 of the top shift as traced | `make scan-sim` |
 | spare cells | at least 1%, every point within 150 um | 1.21%, 130 um (partition); 3.90%, 142 um (top) | `check_floorplan.py --final` |
 | decap | at least 5% of partition rows | 5.10% (partition), 40.8% (top) | `check_floorplan.py --final` |
-| static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 0.50% top (VSS; VDD 0.29%) | part-6, top-5 |
-| DRC | clean | partition clean but its own TopMetal2 density (pending); top clean in all ten decks (density: Activ 36.09%, TopMetal2 47.41%) but `metal1_pin_Offgrid`, whose 14,336 markers all lie inside the kit's memories in the partitions (pending, a fault of the command) | part-6, top-5 |
-| Activ density | 35% to 55% of the die | 36.20% partition, 36.09% top, with 0.16% and 0.51% of Activ fill | part-6, top-5 (density deck) |
-| Metal1 pins on the 5 nm grid, outside the kit's memories | no pin off the grid | 1,590,122 pins, none off the grid | `make offgrid-check` on the GDS of 2b32c87 |
-| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-6, top-5 |
-| global-route overflow | none before detailed routing | partition 6 tracks at the first route, 7 after the repairs, all with free tracks (pending); top none; the detailed router ends with no violation at both levels | route-9 (commit 2b32c87); `scripts/check_route.py` on that layout |
+| static IR drop | 0.6% partition, 1.0% top | 0.07% partition; 0.50% top (VSS; VDD 0.29%) | part-7, top-6 |
+| DRC | clean | partition clean but its own TopMetal2 density (pending); top clean in all ten decks (density: Activ 36.09%, TopMetal2 47.41%) but `metal1_pin_Offgrid`, whose 14,336 markers all lie inside the kit's memories in the partitions (pending, a fault of the command) | part-7, top-6 |
+| Activ density | 35% to 55% of the die | 36.20% partition, 36.09% top, with 0.16% and 0.51% of Activ fill | part-7, top-6 (density deck) |
+| Metal1 pins on the 5 nm grid, outside the kit's memories | no pin off the grid | 1,590,122 pins, none off the grid | `make offgrid-check` on the GDS of 8e5fc87 |
+| LVS, routing, antennas | clean | partition clean; top routing and antennas clean, LVS of the partitions waits on the partition's density item (pending) | part-7, top-6 |
+| global-route overflow | none before detailed routing | partition 6 tracks at the first route, 7 after the repairs, all with free tracks (pending); top none; the detailed router ends with no violation at both levels | route-10 (commit 8e5fc87); `scripts/check_route.py` in its `make signoff` |
 | strict antenna deck | ratio at most 220 | no violation on the merged top GDS | `make antenna-check` |
 | equivalence of the final netlists | proven | both levels equivalent | `make eqcheck` |
 | MBIST and TAP on the final netlists | pass | pass, with fault injection | `make gls` |
-| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 96.7% partition, 86.7% top | part-6, mut-5, top-5 |
+| coverage, mutants | the limits' bars | lines 99.6%, branches 99.5% (partition); mutants 96.7% partition, 86.7% top; control mutants 100% at both levels | part-7, top-6; control at the top mut-6 (commit 9681e6e) |
 
 Short excerpts of the sign-off reports are in `runs/signoff/`, and every run is in
 `runs/runs.rst` with a record of what failed and why.
@@ -77,10 +79,13 @@ Closed:
   (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with the reference
   model (`model/`) and its vectors (`tests/cases/`).
 - The full RTL of both levels in `rtl/`, with `LANES` = 4, frozen at commit 42cee86.
-- The self-checking testbench (`tb/psf_tb.sv`): ten runs, all passing on the RTL in Verilator
-  and in the four-state simulator, and on the routed netlists in the sign-off command's
-  gate-level runs. Its mutation check catches 29 of 30 at the partition (run mut-5); the
-  survivor changes nothing at the ports (`tests/cases/README.rst`).
+- The self-checking testbench (`tb/psf_tb.sv`): eleven runs, all passing on the RTL in
+  Verilator and in the four-state simulator (CI at commit 9681e6e), and ten of them on the
+  routed netlists in the sign-off command's gate-level runs of top-6, before the eleventh,
+  `backup`, was added. Its mutation check catches 29 of 30 at the partition and 26 of 30 at
+  the top (part-7, top-6), and every control mutant at the partition (part-7) and, with
+  `backup`, at the top (mut-6). The survivors change nothing at the ports
+  (`tests/cases/README.rst`).
 - The layout flow of both levels to a routed, filled, merged GDS: constraints by mode,
   synthesis, floorplan, power grid, scan, spares, clock trees with the memories' clock lead,
   routing with antenna repair, decap, metal fill in the database, Activ fill in the GDS
@@ -96,7 +101,7 @@ Closed:
   memories; scan shift through every chain; self-test and TAP on the routed netlists; the
   four-state reset check.
 - CI (`make test`) takes both levels through detailed routing on a fresh checkout and passed
-  there at commit 2b32c87 in 13 minutes.
+  there at commit 8e5fc87 in 13 minutes, and at commit 9681e6e in 11 minutes.
 
 Open, each in `signoff/pending`:
 
@@ -133,7 +138,7 @@ Open, each in `signoff/pending`:
 | `make abstract pictures` | the partition's views for the top, and the layout pictures |
 | `make bench` | the testbench's runs in Verilator |
 | `make test` | the CI test: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, its early constraint checks on each placed level, the layout of both levels through detailed routing, the floorplan, route, flat timing and equivalence checks, the four-state runs and the reset X check |
-| `make signoff` | the whole sign-off of both levels, the partition first, then the top's beside the project's own checks of the finished layouts; the top's run gets `SIGNOFF_CORES_psf_top` cores (3; run top-5 had 4, with 48 GB of swap beside 47 GB of memory), and nothing else should run beside it |
+| `make signoff` | the whole sign-off of both levels, the partition first, then the top's beside the project's own checks of the finished layouts; the top's run gets `SIGNOFF_CORES_psf_top` cores (3; runs top-5 and top-6 had 4, with 48 GB of swap beside 47 GB of memory), and nothing else should run beside it |
 | `make flat-timing eqcheck antenna-check offgrid-check scan-sim gls gls-xcheck` | the own checks one by one |
 
 `make test` is the test command, and `.ci/run` calls it. The tools that the project needs are
