@@ -11,7 +11,9 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [decks]
-density = true
+# The die's density is judged on the filled, merged GDS at the top, which holds the partitions:
+# a partition owns no TopMetal2, since the top's straps cross it.
+density = false
 
 # core clock
 [[timing.clock]]
@@ -32,3 +34,9 @@ name = "ring_clk"
 modes = ["func", "bist", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# partition outline, fixed at RTL freeze (1,040.64 x 1,806.84 um, 64% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 1880200
+max = 1880300

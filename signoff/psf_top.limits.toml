@@ -112,3 +112,15 @@ max = 0.0
 figure = "pair_cycles_over_budget"
 value = "bench_pair_cycles - 4 * (144 / bench_lanes + 10)"
 max = 0.0
+
+# outline, fixed at RTL freeze: 4,221.60 x 2,109.24 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 8904300
+max = 8904400
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
