@@ -136,3 +136,10 @@ reason = "read data is held from before the acknowledge rises and copied in ring
 scheme = "static"
 from = ["part_id"]
 reason = "tied at the top, so the node number that the ring side compares never changes"
+
+# Power is measured over the sustained part of the workload run, where all four engines run
+# four-pass fits back to back: the bench prints the window's ends (the middle half of each
+# partition's results) and fails the run if a result in it is not a four-pass fit.
+[power]
+from_ns = "workload_steady_start_ns"
+to_ns = "workload_steady_end_ns"

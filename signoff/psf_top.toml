@@ -141,7 +141,12 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins drive th
 
 # Supply taps on TopMetal2 at one sixth, one half and five sixths of each long edge of the
 # 4221.60 x 2109.24 um die, each on its rail's strap nearest to that edge: the supply pins of the top's layout.
+# Power is measured over the sustained part of the workload run, where all four engines run
+# four-pass fits back to back: the bench prints the window's ends (the middle half of each
+# partition's results) and fails the run if a result in it is not a four-pass fit.
 [power]
+from_ns = "workload_steady_start_ns"
+to_ns = "workload_steady_end_ns"
 sources.VDD = [
   ["TopMetal2", 703.6, 4.0], ["TopMetal2", 2110.8, 4.0], ["TopMetal2", 3518.0, 4.0],
   ["TopMetal2", 703.6, 2094.5], ["TopMetal2", 2110.8, 2094.5], ["TopMetal2", 3518.0, 2094.5],

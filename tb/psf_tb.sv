@@ -178,6 +178,7 @@ module psf_tb;
   // results
   logic [63:0] expected [4][$];
   longint      result_times [4][$];
+  realtime     result_at [4][$];
   logic [63:0] result_words [4][$];
   int          results_checked;
   int          res_ready_percent;
@@ -538,6 +539,7 @@ module psf_tb;
     int k;
     k = word[5:4];
     result_times[k].push_back(clk_cycle);
+    result_at[k].push_back($realtime);
     result_words[k].push_back(word);
     if (expected[k].size() == 0) begin
       fail($sformatf("partition %0d: unexpected result %s", k, result_fields(word)));
@@ -599,6 +601,7 @@ module psf_tb;
   function automatic void clear_rate();
     for (int k = 0; k < 4; k++) begin
       result_times[k].delete();
+      result_at[k].delete();
       result_words[k].delete();
     end
   endfunction
@@ -1240,7 +1243,43 @@ module psf_tb;
       $display("FIGURE %s %0.2f", figure, measured);
       $display("FIGURE %s_start_ns %0d", name, $rtoi(start));
       $display("FIGURE %s_end_ns %0d", name, $rtoi($realtime));
+      steady_window(name);
     end
+  endtask
+
+  // The sustained part of a run, where power is measured: the middle half of each partition's
+  // results, over which the rate is taken, from the latest of the four first results to the
+  // earliest of the four last. Every result in it must be a four-pass fit, so that all four
+  // engines run four-pass fits back to back through the window.
+  task automatic steady_window(string name);
+    realtime from;
+    realtime to;
+    from = 0.0;
+    to = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      int count;
+      int low;
+      int high;
+      count = result_at[k].size();
+      if (count < 8) begin
+        fail($sformatf("set %s: %0d results of partition %0d, too few for a sustained window", name, count, k));
+        return;
+      end
+      low = count / 4;
+      high = count - 1 - count / 4;
+      for (int i = low; i <= high; i++)
+        if (name == "workload" && !result_words[k][i][62])
+          fail($sformatf("set %s: partition %0d result %0d in the sustained window is not a four-pass fit",
+                         name, k, i));
+      if (k == 0 || result_at[k][low] > from)
+        from = result_at[k][low];
+      if (k == 0 || result_at[k][high] < to)
+        to = result_at[k][high];
+    end
+    if (to <= from)
+      fail($sformatf("set %s: no time in which all four partitions are sustained", name));
+    $display("FIGURE %s_steady_start_ns %0d", name, $rtoi(from));
+    $display("FIGURE %s_steady_end_ns %0d", name, $rtoi(to));
   endtask
 
   // every window of the set, repeated, and every result checked
