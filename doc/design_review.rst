@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed against the block owner's requirements before design work
 started, by working concrete cases through it. Each fault found is listed below with its fix,
 which the specification carries, and the test or run that covers it. Cases C1 to C5 come from a
-second review of the interface and floorplan details added after the first.
+second review of the interface and floorplan details added after the first. Cases T1 to T6 come
+from a review of the top's row layout, worked from the requirements and the new floorplan section
+alone before the layout was judged, with the figures the layout then gave.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,48 @@ second review of the interface and floorplan details added after the first.
      - Powered rows between ``u_wbuf`` and ``u_tpl_a`` (and between ``u_tpl_b`` and
        ``u_walk``) hold spare clusters at most 200 um apart.
      - spare-cell coverage check
+   * - T1
+     - ``u_rbuf`` has 348 signal pins on its south edge, on Metal2 about 2.24 um apart. If its
+       write path, self-test drivers and read compare sit in the logic block east of it, 220 to
+       350 nets cross into the 13 rows of the access band, which give about 234 tracks.
+     - risk
+     - No change to the plan: the placement puts the self-test drivers, masks and read
+       registers in the access band under their pins, and the rows stop one row short of the
+       macro, which keeps its pin edge free for access.
+     - top global route: 0 tracks over at the first route and after repairs (route check)
+   * - T2
+     - Across the strip the two south bands are 275 um apart, so a point in the middle of the
+       strip is 137 um from either, and clusters along the bands must stand close together.
+     - risk
+     - Clusters are placed for a reach of 140 um (116 clusters).
+     - spare-cell coverage check: farthest point 140 um
+   * - T3
+     - The three channels between the partitions hold no top rows, so their middle is about
+       900 um from the top's nearest cluster.
+     - note
+     - No change: the channels carry only the power grid and routes, and no cell, so there is
+       nothing in them that a metal-only change could need a spare for. The spare-cell reach is
+       counted over the strip and the north band, as before.
+     - spare-cell coverage check (the partitions' band, channels included, is left out)
+   * - T4
+     - The utilization of 61.8% holds by construction, since the logic block's east end is
+       solved from the target, and it hides that the top's whole area is about 20% filled.
+     - note
+     - The specification gives all three figures (61.8% of rows and ``u_rbuf``, 43.2% of rows
+       by cells alone, about 20% of the top's area) and why the die is this size. The
+       floorplan check holds the first to 62% within 1.5 points.
+     - floorplan check
+   * - T5
+     - Row pieces 63.84 um long are fed only if a TopMetal1 pair (12 um of every 50.4 um or so)
+       crosses them, a margin of 1.44 um.
+     - risk
+     - No change: the strap pitch follows the partition pitch (50.49 um here) and the grid is
+       checked for every rail piece.
+     - the power grid check at placement: every shape of VDD and VSS connected
+   * - T6
+     - The spare table, the access band and the gap above ``u_rbuf`` were stated from the
+       estimates or the plan's minimum, not the floorplan.
+     - note
+     - The specification now gives the floorplan's figures (116 clusters and 696 cells at the
+       top, a gap of 39.24 um).
+     - floorplan check

@@ -467,7 +467,8 @@ The RTL is frozen at commit 42cee86, the last commit that changed ``rtl/``. The 
 from the synthesized netlists of that RTL, not from the estimates above. Each partition is sized so that its cells, counted as they will be once every flop is a
 scan flop, and its four macros fill 64% of its core. The die is then four partitions and three
 channels wide, and half as tall as wide. The top's utilization follows from that, since the die
-height leaves a south strip that the top's own logic can't fill.
+height leaves a south strip that is much larger than the top's own logic; the top therefore has
+rows only where its logic belongs (see Top strip and north band).
 
 ==========================================  ====================  ===============
 item                                        value                 area
@@ -483,17 +484,19 @@ die                                         4,221.60 x 2,109.24   8,904,368 um2
 north band above the partitions             15.12 um
 south strip under the partitions            287.28 um
 top cells and ``u_rbuf``                    5,646 cells           283,299 um2
-top rows                                                          1,083,335 um2
-top utilization at the floorplan            23.0%
+top rows, sized from the netlist                                  307,973 um2
+top utilization at the floorplan            61.8%
 ==========================================  ====================  ===============
 
 The partition outline snaps to the kit's site (0.48 um) and row (3.78 um) grids. The partitions
 sit flush against each other's channels, so the die width has no margin of its own. The south
 strip is the die height less the partitions and the north band, and it must hold ``u_rbuf``
-(191.34 um tall) with its 56.7 um access band and a 37.8 um gap to the partitions. At 62% the
-top's cells and ``u_rbuf`` would need 0.46 mm2 of rows, while the strip and the band give 1.08
-mm2, so the top can't reach 62% at this die height. That miss is listed in ``signoff/pending``.
-The die area of 8,904,368 um2 (8.90 mm2) is the figure for the locked limits.
+(191.34 um tall) with its 56.7 um access band and a gap of at least 37.8 um to the partitions
+(39.24 um at this height). Rows over
+the whole strip and the north band would give 1.08 mm2, which held the top to 23.0%. The top's
+rows are therefore placed only where its cells belong and sized from the netlist to 62%, as the
+next sections derive. The die area of 8,904,368 um2 (8.90 mm2) is the figure for the locked
+limits.
 
 Partition
 ~~~~~~~~~
@@ -535,13 +538,69 @@ capture registers. The partition's south pins lie in the part of its south edge 
 Top strip and north band
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions sit in a row 15 um below the die's north edge. That band of top rows holds the
-buffers of the 264 digitizer port pins (66 per partition), which land on the north edge above
-their own partition. The south strip holds ``u_rbuf``, facing south toward an access band along
-the die's south edge next to the result port pins, with the merger beside it. The clock pin is
-at the middle of the south edge, and ``u_rbuf`` straddles the channel between ``u_part0`` and
-``u_part1`` so that no partition's clock pin is above it. The result port, ring, TAP and clock
-pins are on the south edge. Signals use Metal1 to Metal5 at both levels.
+The partitions sit in a row 15 um below the die's north edge. That band holds the buffers of the
+264 digitizer port pins (66 per partition), which land on the north edge above their own
+partition. The south strip holds ``u_rbuf``, facing south toward an access band along the die's
+south edge next to the result port pins, with the merger beside it. The clock pin is at the
+middle of the south edge, and ``u_rbuf`` straddles the channel between ``u_part0`` and
+``u_part1`` so that no partition's clock pin is above it. The result port, ring, TAP, reset and
+scan pins are on the south edge. Signals use Metal1 to Metal5 at both levels.
+
+The top has rows only where its cells have a reason to be. The rest of the strip and of the
+north band has no rows: it carries the power grid, the top's routes, and Metal and Activ fill.
+
+======================  ======================================  ==========  ====================
+rows                    where                                   area, um2   for
+======================  ======================================  ==========  ====================
+south-edge band         two rows along the die's south edge,    31,915      buffers of the south
+                        whole width                                         port pins
+partition-edge band     three rows under the partitions' south  47,873      edge registers,
+                        edges (below their one-row keep-out),               repeaters of the
+                        whole width                                         partitions' result,
+                                                                            ring, scan and reset
+                                                                            nets, the clock
+                                                                            tree's path to the
+                                                                            four partition
+                                                                            clock pins
+north spans             two rows over each partition's          24,542      digitizer port
+                        digitizer pin span, 40 um beyond its                buffers
+                        end pins
+north islands           one row, 63.84 um long, in each gap     965         spare clusters
+                        between spans wider than 200 um and at
+                        a die end with over 100 um to spare
+access band and logic   ``u_rbuf``'s access band under it, from 202,678     merger, result FIFO,
+block                   60 um west of it, and a block east of               ring node,
+                        it over the whole strip (1,452.88 to                registers, TAP,
+                        2,071.68 um at RTL freeze)                          self-test control,
+                                                                            clock root
+**total**                                                       **307,973**
+======================  ======================================  ==========  ====================
+
+The bands and islands are fixed by the pins and the spare-cell reach. The logic block takes the
+rest: the floorplan computes the rows wanted, (cells after scan swap + ``u_rbuf``) / 0.62 -
+``u_rbuf`` = (133,908 + 150,102) / 0.62 - 150,102 = 307,979 um2, subtracts what the bands, spans,
+islands and access band hold, and sets the block's east end so that the block's rows (70 rows
+between the two south bands, 264.6 um) make up the difference, to the site grid. With the
+synthesized cells as placed at the floorplan (133,197 um2) that is 61.8%. The areas in the
+table are measured on the floorplan, each row counted once, so the rows under ``u_rbuf`` that
+lie in the south-edge band count there. The figure is over the top's rows and ``u_rbuf``: the
+cells alone fill 43.2% of the rows, and the top's whole area outside the partitions (the strip,
+the north band and the three channels, 1.38 mm2) is about 20% filled, because the die's size is
+set by the partitions and the strip's height by ``u_rbuf`` and its access band. Every row piece is at
+least 63.84 um long, so that at least one pair of the TopMetal1 straps (4 um wide, 4 um apart,
+every 50.49 um) crosses it and feeds its rails.
+
+Spare clusters in the top can sit only in these rows. Across the strip the two south bands are
+about 275 um apart, so a point in the middle of the strip is some 137 um from either, and the
+clusters along the bands must stand close together: the flow places them for a reach of 140 um,
+which gives 116 clusters (696 cells, 7% of the top's 9,878 logic instances once routed, against
+at least 1%). The north band gets its own clusters in the spans and islands.
+
+The rows stop one row short of ``u_rbuf``, so the cells in its access band leave the row under
+its 348 south-edge pins free for their Metal2 access. The channels between the partitions hold
+no rows and no cells, only the power grid and routes, so the spare-cell reach is counted over the
+strip and the north band. No top net runs between the strip and the north band: the digitizer
+ports feed their own partitions from the north, and everything else enters from the south.
 
 Clock tree
 ----------
@@ -620,6 +679,18 @@ workload, with all four engines on four-pass fits. Static drop scales with curre
 workload's own power, which sign-off measures, the limit is 2% / 1.25 = 1.6%. The levels' drops
 add, so the limit is shared out.
 
+Power is measured over the sustained part of the testbench's workload run only. Most of that run
+is the configuration load over the ring (about 318 us of its 388 us), with the engines idle, so
+its average would understate the fit power. In the workload set every window of every partition
+is a pileup pair (16 a partition, sent three times), and all 48 windows of each partition are
+queued at once, so the window buffers stay ahead of the engines. The testbench takes the middle
+half of each partition's results, where it also measures the rate, and prints the window from the
+latest of the four partitions' first results in it to the earliest of their last
+(``workload_steady_start_ns`` and ``workload_steady_end_ns``, 337,330 to 370,367 ns, which is
+4,229 cycles). The run fails if any result in it is not a four-pass fit, and its rate of 184
+cycles between results is exactly the four-pass budget, so all four engines run four-pass fits
+back to back through the window. Both levels' power checks use that window.
+
 ========================  ==========  =================
 level                     IR limit    at 1.2 V
 ========================  ==========  =================
@@ -655,7 +726,7 @@ sqrt(100^2 + 95.67^2) = 138 um from one.
 level      instances  minimum spare cells  planned
 =========  =========  ===================  ===============================
 partition  28,000     280                  about 64 clusters, 384 cells
-top        16,000     160                  about 66 clusters, 396 cells
+top        16,000     160                  116 clusters, 696 cells (rows)
 =========  =========  ===================  ===============================
 
 Reference model and vectors

@@ -185,10 +185,10 @@ def check_utilization(report, level, placed, start, sizes, plan):
         report.item(abs(core_start - target) <= UTILIZATION_TOLERANCE, "utilization",
                     f"{core_start:.1f}% of the core at the floorplan (target {target:.0f}%), {core_placed:.1f}% placed")
     else:
-        report.note("utilization", f"{rows_start:.1f}% of rows and u_rbuf at the floorplan against {target:.0f}%, "
+        # The top has rows only where its logic belongs, so its figure is over its rows and u_rbuf.
+        report.item(abs(rows_start - target) <= UTILIZATION_TOLERANCE, "utilization",
+                    f"{rows_start:.1f}% of rows and u_rbuf at the floorplan (target {target:.0f}%), "
                     f"{rows_placed:.1f}% placed")
-        report.item(rows_start <= target + UTILIZATION_TOLERANCE, "utilization ceiling",
-                    f"{rows_start:.1f}% at most {target + UTILIZATION_TOLERANCE:.1f}%")
 
 
 def check_macros(report, level, design, sizes, plan):
@@ -430,8 +430,9 @@ def check_spares(report, level, design, sizes, boxes):
     if not clusters:
         return
     centres = [(sum(x for x, _ in v) / len(v), sum(y for _, y in v) / len(v)) for v in clusters.values()]
-    rows = design.rows
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    # The level's own area: the whole die, less the band of the partitions at the top. The top has
+    # rows only in parts of it, so the rows' extent can't stand for it.
+    core = design.die
     skip = [b for name, b in boxes.items() if name.startswith("u_part")]
     if skip:
         skip = [(design.die[0], min(b[1] for b in skip), design.die[2], max(b[3] for b in skip))]

@@ -78,6 +78,178 @@ foreach inst $parts {
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# rows where the top's logic belongs
+# The top keeps rows only where its cells have a reason to be, sized from
+# the netlist to the starting utilization of the plan:
+#  - a south-edge band of two rows along the die edge for the port buffers
+#    of the south pins,
+#  - a band of three rows under the partitions' south edges, for the edge
+#    registers, the repeaters of the partitions' long result, ring and scan
+#    nets and the clock tree's path to the partitions' clock pins,
+#  - two rows in the north band over each partition's digitizer pin span
+#    (with a margin), for the digitizer port buffers,
+#  - u_rbuf's access band under it, and a block east of u_rbuf over the
+#    whole strip for the merger, result FIFO, ring node, registers, TAP and
+#    self-test control; its east end is what sizes the rows,
+#  - one-row islands in the north band where a gap between pin spans
+#    would leave the band out of the spare cells' reach.
+# Every piece is at least 64 um long, so that a pair of the TopMetal1
+# straps, which repeat every 50.4 um or so, crosses it and feeds its rails.
+set edge_rows 2
+set part_edge_rows 3
+set north_rows 2
+set north_margin 40.0
+set rbuf_west 60.0
+set island_length 64.0
+set rbuf_box [$rbuf getBBox]
+set rbuf_x1 [expr {[$rbuf_box xMin] / double($dbu)}]
+set rbuf_x2 [expr {[$rbuf_box xMax] / double($dbu)}]
+set rbuf_y1 [expr {[$rbuf_box yMin] / double($dbu)}]
+set rbuf_y2 [expr {[$rbuf_box yMax] / double($dbu)}]
+set part_top [expr {$part_y + $part_height}]
+set band_top [expr {$part_y - $halo_y}]
+set band_bottom [expr {$band_top - $part_edge_rows * $row_height}]
+set edge_top [expr {$edge_rows * $row_height}]
+set north_bottom [expr {$part_top + $halo_y}]
+set north_top [expr {$north_bottom + $north_rows * $row_height}]
+
+set regions {}
+lappend regions [list 0 0 $die_width $edge_top]
+lappend regions [list 0 $band_bottom $die_width $band_top]
+
+# north band over the digitizer pin spans
+set spans {}
+for {set k 0} {$k < $plan(partitions)} {incr k} {
+  set lo 1e12
+  set hi -1e12
+  foreach iterm [$slot_of($k) getITerms] {
+    set net [$iterm getNet]
+    if {![string match in_* [[$iterm getMTerm] getName]] || $net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set lo [expr {min($lo, $x)}]
+    set hi [expr {max($hi, $x)}]
+  }
+  lappend spans [list [expr {max(0.0, $lo - $north_margin)}] [expr {min($die_width, $hi + $north_margin)}]]
+}
+set spans [lsort -real -index 0 $spans]
+set edge 0.0
+foreach span [concat $spans [list [list $die_width $die_width]]] {
+  lassign $span lo hi
+  set gap [expr {$lo - $edge}]
+  if {$edge == 0.0 && $gap > 100.0} {
+    lappend regions [list 0 $north_bottom $island_length [expr {$north_bottom + $row_height}]]
+  } elseif {$lo == $die_width && $gap > 100.0} {
+    lappend regions [list [expr {$die_width - $island_length}] $north_bottom $die_width \
+      [expr {$north_bottom + $row_height}]]
+  } elseif {$gap > 200.0} {
+    set centre [expr {($edge + $lo) / 2.0}]
+    lappend regions [list [expr {$centre - $island_length / 2.0}] $north_bottom \
+      [expr {$centre + $island_length / 2.0}] [expr {$north_bottom + $row_height}]]
+  }
+  if {$hi < $die_width} {
+    lappend regions [list $lo $north_bottom $hi $north_top]
+  }
+  set edge $hi
+}
+
+# access band and logic block, sized from the netlist
+set access [list [expr {$rbuf_x1 - $rbuf_west}] 0 [expr {$rbuf_x2 + $halo_x}] $rbuf_y1]
+set block_x1 [expr {$rbuf_x2 + $halo_x}]
+set cell_area [cell_area_after_scan]
+set memory_area [expr {([$rbuf_box dx] / double($dbu)) * ([$rbuf_box dy] / double($dbu))}]
+set rows_wanted [expr {($cell_area + $memory_area) / $plan(utilization_top) - $memory_area}]
+proc rows_in {regions pieces} {
+  # row area of the pieces that lie in any region, each piece counted once
+  set area 0.0
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    set cover {}
+    foreach region $regions {
+      lassign $region rx1 ry1 rx2 ry2
+      if {$y1 >= $ry1 - 1e-3 && $y2 <= $ry2 + 1e-3 && $rx2 > $x1 && $rx1 < $x2} {
+        lappend cover [list [expr {max($x1, $rx1)}] [expr {min($x2, $rx2)}]]
+      }
+    }
+    set edge -1e12
+    foreach span [lsort -real -index 0 $cover] {
+      lassign $span a b
+      set a [expr {max($a, $edge)}]
+      if {$b > $a} {
+        set area [expr {$area + ($b - $a) * ($y2 - $y1)}]
+        set edge $b
+      }
+    }
+  }
+  return $area
+}
+set pieces {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  lappend pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set fixed [concat $regions [list $access]]
+set fixed_area [rows_in $fixed $pieces]
+set strip_height [expr {$band_bottom - $edge_top}]
+set block_x2 [snap [expr {$block_x1 + ($rows_wanted - $fixed_area) / $strip_height}] $site_width]
+if {$block_x2 < $block_x1 + $island_length} {
+  error "the fixed bands alone take [format %.0f $fixed_area] um2 of the [format %.0f $rows_wanted] um2 of rows wanted"
+}
+set regions [concat $fixed [list [list $block_x1 0 $block_x2 $band_top]]]
+puts [format "rows: %.0f um2 wanted for %.0f um2 of cells and %.0f um2 of u_rbuf at %.0f%%, logic block %.2f-%.2f um" \
+  $rows_wanted $cell_area $memory_area [expr {100.0 * $plan(utilization_top)}] $block_x1 $block_x2]
+
+# Each row piece keeps what lies in the regions, to whole sites.
+set block [ord::get_db_block]
+set kept 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set cover {}
+  foreach region $regions {
+    lassign $region rx1 ry1 rx2 ry2
+    if {$y1 >= $ry1 - 1e-3 && $y2 <= $ry2 + 1e-3 && $rx2 > $x1 && $rx1 < $x2} {
+      lappend cover [list [expr {max($x1, $rx1)}] [expr {min($x2, $rx2)}]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 $cover] {
+    lassign $span a b
+    if {[llength $merged] && $a <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($b, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $a $b]
+    }
+  }
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set origin_x [lindex [$row getOrigin] 0]
+  set origin_y [lindex [$row getOrigin] 1]
+  set step [$row getSpacing]
+  set piece 0
+  foreach span $merged {
+    lassign $span a b
+    set first [expr {int(ceil((round($a * $dbu) - $origin_x) / double($step) - 1e-6))}]
+    set last [expr {int(floor((round($b * $dbu) - $origin_x) / double($step) + 1e-6))}]
+    if {$last - $first < 1} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_k$piece $site [expr {$origin_x + $first * $step}] $origin_y \
+      $orient HORIZONTAL [expr {$last - $first}] $step
+    incr piece
+    incr kept
+  }
+  odb::dbRow_destroy $row
+}
+puts "rows: $kept row pieces kept"
+
 # pins
 # Each digitizer port sits straight above the partition input that it
 # feeds. The clock is at the middle of the south edge, the result port
