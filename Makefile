@@ -102,11 +102,17 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 # the finished layouts, so they run beside the top's sign-off, whose report follows theirs.
 SIGNOFF_CORES_psf_top ?= 3
 
+# Recording is a deliberate step: make signoff RECORD=1 writes the run's main figures into
+# runs/signoff.csv, after a change that is meant to move them. Without it, the sign-off
+# command's record check holds the run to the recorded figures.
+RECORD ?=
+SIGNOFF_RECORD := $(if $(RECORD),--record)
+
 signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds \
   $(ROUTE_FIGURES)
 	status=0; \
-	signoff run signoff/psf_part.toml --record || status=1; \
-	signoff run signoff/psf_top.toml --record -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top.log 2>&1 & \
+	signoff run signoff/psf_part.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/psf_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top.log 2>&1 & \
 	top=$$!; \
 	for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py $$level --def build/$$level/final.def --floorplan build/$$level/floorplan.def \
