@@ -128,6 +128,14 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	cat build/signoff.psf_top.log; \
 	exit $$status
 
+# The top's picture is drawn from its DEF, with its rows, cells, spare clusters and pins, since
+# the top's TopMetal2 straps would cover them in a picture of the layout's shapes.
+doc/layout_psf_top.png: flow/top_picture.py build/psf_top/final.def build/psf_part/psf_part.lef
+	$(or $(PYTHON_EXE),python3) flow/top_picture.py build/psf_top/final.def $@ \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --lef build/psf_part/psf_part.lef --width 1000
+
 # The top's DRC reads the kit's memories inside the partitions as drawn, and their Metal1 pins
 # break the 5 nm grid rule there. This check holds every other Metal1 pin of the merged GDS to
 # that grid while the rule stays pending.
