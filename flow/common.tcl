@@ -20,8 +20,6 @@ set plan(channel) 19.68
 set plan(north_band) 15.12
 set plan(rbuf_access) 56.7
 set plan(rbuf_gap) 37.8
-set plan(utilization_part) 0.64
-set plan(utilization_top) 0.62
 
 # grids of the kit
 set site_width 0.48

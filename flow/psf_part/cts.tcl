@@ -1,6 +1,7 @@
 # Partition clock trees from the south-edge pins, then timing repair
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/stages.tcl
+source $flow_dir/psf_part/setup.tcl
 
 load_stage_corners place
 set_signal_layers

@@ -1,6 +1,7 @@
 # Partition floorplan: outline from the synthesized area, memory stack, pins
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/psf_part/setup.tcl
 
 load_netlist
 
@@ -14,8 +15,6 @@ set big_height [expr {[$big_master getHeight] / double($dbu)}]
 # their channels and the top's bands make a die twice as wide as tall:
 # 4 W + 3 channel = 2 (north band + H + south strip).
 set south_strip [expr {$plan(rbuf_access) + $big_height + $plan(rbuf_gap)}]
-set margin_x [expr {4 * $site_width}]
-set margin_y $row_height
 set cells [cell_area_after_scan]
 set macros [macro_area]
 set core_target [expr {($cells + $macros) / $plan(utilization_part)}]
@@ -62,11 +61,6 @@ make_signal_tracks
 # engine band, u_tpl_b (pins north), spare band, u_walk (pins south), south
 # band. The two spare bands keep every point over the stacks within reach
 # of a spare cluster.
-set input_band [snap 80.0 $row_height]
-set spare_band [expr {10 * $row_height}]
-set walk_gap [expr {6 * $row_height}]
-set south_band [snap 190.0 $row_height]
-
 set wbuf [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_wbuf]
 set tpl_a [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_tpl_a]
 set tpl_b [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_tpl_b]
@@ -98,8 +92,6 @@ place_macro -macro_name [$walk getName] -orientation R0 -exact \
 # keep-outs
 # One row above and below each macro and a few sites to the east stay free
 # of cells, so that the router reaches the pins and the supply straps.
-set halo_x [expr {12 * $site_width}]
-set halo_y $row_height
 foreach inst [list $wbuf $tpl_a $tpl_b $walk] {
   $inst setPlacementStatus FIRM
   add_halo $inst [list $halo_x $halo_y $halo_x $halo_y]
@@ -120,7 +112,6 @@ foreach {upper lower} [list $wbuf $tpl_a $tpl_b $walk] {
 # Inputs enter on the north edge over u_wbuf. All other pins are on the
 # south edge, between the ends of u_rbuf under u_part0 and u_part1 (it
 # straddles their channel), with the clock at the middle of the edge.
-set rbuf_clearance 20.0
 set south_low [expr {$big_width / 2.0 - $plan(channel) / 2.0 + $rbuf_clearance}]
 set south_high [expr {$part_width + $plan(channel) / 2.0 - $big_width / 2.0 - $rbuf_clearance}]
 set wbuf_box [$wbuf getBBox]

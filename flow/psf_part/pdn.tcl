@@ -1,6 +1,7 @@
 # Partition power grid: Metal1 rails, Metal5 straps over the memories,
 # TopMetal1 straps as the partition's supply pins
 source [file dirname [info script]]/../common.tcl
+source $flow_dir/psf_part/setup.tcl
 
 load_stage floorplan
 
@@ -15,12 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The TopMetal1 straps are the pins that the top's TopMetal2 straps land on.
-# They stay 2.2 um wide, because every via stack from a rail up to them
-# blocks Metal2 to Metal5 underneath.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 50.4 -offset 10.08 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # memory grids

@@ -3,13 +3,14 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/psf_part/setup.tcl
 
 load_stage pdn
 set_signal_layers
 set_dont_use $dont_use_cells
 
 # global placement
-global_placement -timing_driven -density 0.68
+global_placement -timing_driven -density $place_density
 
 # scan chains
 # The last scan bit is the ring_clk chain, the others are clk chains.

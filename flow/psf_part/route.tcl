@@ -1,6 +1,7 @@
 # Partition routing: global route, antenna repair, decap, detailed route
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/stages.tcl
+source $flow_dir/psf_part/setup.tcl
 
 set ::clock_tree_built 1
 load_stage_corners cts

@@ -2,6 +2,7 @@
 # own registers, then timing repair
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/stages.tcl
+source $flow_dir/psf_top/setup.tcl
 
 load_stage_corners place
 set_signal_layers

@@ -2,6 +2,7 @@
 # top logic in the south strip, pins over their partitions
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/psf_top/setup.tcl
 
 load_netlist
 
@@ -70,8 +71,6 @@ $rbuf setPlacementStatus FIRM
 # keep-outs
 # Rows stop one row short of every block. The channels between partitions
 # lose their rows altogether and stay plain.
-set halo_x [expr {$plan(channel) / 2.0 + $site_width}]
-set halo_y $row_height
 add_halo $rbuf [list $halo_x $halo_y $halo_x $halo_y]
 foreach inst $parts {
   add_halo $inst [list $halo_x $halo_y $halo_x $halo_y]
@@ -95,12 +94,6 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 #    would leave the band out of the spare cells' reach.
 # Every piece is at least 64 um long, so that a pair of the TopMetal1
 # straps, which repeat every 50.4 um or so, crosses it and feeds its rails.
-set edge_rows 2
-set part_edge_rows 3
-set north_rows 2
-set north_margin 40.0
-set rbuf_west 60.0
-set island_length 64.0
 set rbuf_box [$rbuf getBBox]
 set rbuf_x1 [expr {[$rbuf_box xMin] / double($dbu)}]
 set rbuf_x2 [expr {[$rbuf_box xMax] / double($dbu)}]

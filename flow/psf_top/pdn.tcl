@@ -1,6 +1,7 @@
 # Top power grid: TopMetal2 over the whole die, TopMetal1 and Metal1 rails
 # in the top's rows, Metal5 over u_rbuf, and taps on the long edges
 source [file dirname [info script]]/../common.tcl
+source $flow_dir/psf_top/setup.tcl
 
 load_stage floorplan
 
@@ -33,20 +34,13 @@ set part_box [[lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] -
 set part_width [expr {[$part_box dx] / double($dbu)}]
 set part_top [expr {[$part_box yMax] / double($dbu)}]
 set part_pitch [expr {$part_width + $plan(channel)}]
-set rail_strap_width 4.0
-set rail_strap_spacing 4.0
 set rail_strap_count [expr {round($part_pitch / 50.4)}]
 set rail_strap_pitch [expr {round($part_pitch / $rail_strap_count * 100.0) / 100.0}]
 set channel_centre [expr {$part_width + $plan(channel) / 2.0}]
 set rail_strap_offset [expr {fmod($channel_centre - ($rail_strap_width + $rail_strap_spacing) / 2.0, \
   $rail_strap_pitch)}]
 
-# TopMetal2 pairs of 8 um keep 6 um apart, over the 5 um that the kit wants
-# between wide TopMetal2 lines running side by side. The first pair lies in
-# the access band under u_rbuf.
-set strap_width 8.0
-set strap_spacing 6.0
-set strap_pitch 75.6
+# The first TopMetal2 pair lies in the access band under u_rbuf.
 set main_count [expr {int(floor(($part_top - 2 * $strap_width - $strap_spacing - 4.0) / $strap_pitch)) + 1}]
 
 # edge buses
@@ -59,11 +53,8 @@ set main_count [expr {int(floor(($part_top - 2 * $strap_width - $strap_spacing -
 # edge carries the north ground taps. pdngen wants each strap's offset plus
 # its width inside the core, which sets the north straps' sizes.
 set part_bottom [expr {[$part_box yMin] / double($dbu)}]
-set ground_bus_width 28.0
 set ground_bus_centre [expr {$part_bottom - 7.0}]
-set north_ground_width 2.4
 set north_ground_centre [expr {$die_height - 2.44}]
-set supply_bus_width 12.0
 set supply_bus_top [expr {$north_ground_centre - $north_ground_width / 2.0 - 5.1}]
 set supply_bus_centre [expr {$supply_bus_top - $supply_bus_width / 2.0}]
 
@@ -116,7 +107,6 @@ pdngen -dont_add_pins
 # overflowed there. They are removed within 60 um of the two ends, and the
 # rails there are fed from the next pairs along.
 set rbuf_box [[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_rbuf] getBBox]
-set mouth_reach [expr {round(60.0 * $dbu)}]
 set mouths [list \
   [list [expr {[$rbuf_box xMax] - $mouth_reach}] 0 [expr {[$rbuf_box xMax] + $mouth_reach}] [$rbuf_box yMin]] \
   [list [expr {[$rbuf_box xMin] - $mouth_reach}] [$rbuf_box yMax] [expr {[$rbuf_box xMin] + $mouth_reach}] \
@@ -151,7 +141,6 @@ puts "pdn: $removed rail stack shapes removed at the mouths of u_rbuf's bands"
 # Each rail is fed at three points on each long edge, at one sixth, one
 # half and five sixths of the width, on the TopMetal2 strap of its net
 # nearest to that edge.
-set tap_length 20.0
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/psf_top/setup.tcl
 
 load_stage pdn
 set_signal_layers
@@ -14,7 +15,7 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # global placement
-global_placement -timing_driven -density 0.72
+global_placement -timing_driven -density $place_density
 
 # scan chains
 # The top's own chains are the scan bits that reach no partition, the last
@@ -50,10 +51,6 @@ foreach inst [block_instances] {
     lappend parts $inst
   }
 }
-# The top's rows are bands along the strip's edges and the north band, so
-# the clusters sit near the 150 um limit across the strip: they are placed
-# for 140 um, which leaves room for the cells' own offsets in a cluster.
-set spare_reach 140.0
 set first [[lindex $parts 0] getBBox]
 set die [[ord::get_db_block] getDieArea]
 add_spare_clusters [list [list [expr {[$die xMin] / 1000.0}] [expr {[$first yMin] / 1000.0}] \

@@ -2,19 +2,15 @@
 # detailed route
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/stages.tcl
+source $flow_dir/psf_top/setup.tcl
 
 set ::clock_tree_built 1
 load_stage_corners cts
 set_signal_layers
 set_layer_adjustments
-# The top's rows are about a quarter full, so fewer tracks go to pin
-# access than in the partition. At the partition's 0.5 on Metal3 the bands
-# above and below u_rbuf overflowed.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.25
-# The top's cells have no pins on Metal5, which carries the long runs into
-# the bands beside u_rbuf, so it keeps only a small margin.
-set_global_routing_layer_adjustment Metal5 0.05
+foreach {layer margin} $layer_margins {
+  set_global_routing_layer_adjustment $layer $margin
+}
 set_dont_use $dont_use_cells
 
 # pins off the supply stacks
@@ -22,13 +18,12 @@ set_dont_use $dont_use_cells
 # south edge, where they short the pins placed under those straps. Such a
 # pin moves along the edge to the nearest free track.
 set block [ord::get_db_block]
-set clearance 1000
 set straps {}
 foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] <= 0} {
-        lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        lappend straps [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box xMax] + $pin_clearance}]]
       }
     }
   }
@@ -164,10 +159,7 @@ report_wire_length -global_route -summary
 
 # decap
 # Decap goes into the free sites now, after the last legal placement, and
-# is joined to the supplies before the detailed route. The top's rows are
-# three quarters empty, and the die's Activ density stays under the kit's
-# 35% with filler cells there, so the top fills most of them with decap.
-set decap_share 0.4
+# is joined to the supplies before the detailed route.
 set decap [insert_decap_share $decap_share]
 if {$decap < $decap_share} {
   puts [format "route: warning: decap only %.2f%% of the rows" [expr {100.0 * $decap}]]
