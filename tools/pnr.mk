@@ -20,6 +20,9 @@ PART_CONSTRAINTS := $(PART_SDC) $(wildcard constraints/psf_part*.sdc)
 TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/psf_top*.sdc)
 
 COMMON_FLOW := flow/common.tcl flow/scan.tcl
+# each level's own settings, read by all of its stages
+PART_SETUP := flow/psf_part/setup.tcl
+TOP_SETUP := flow/psf_top/setup.tcl
 PART_VIEWS := $(PART_DIR)/psf_part.lef $(foreach corner,$(PART_CORNERS),$(PART_DIR)/psf_part_$(corner).lib)
 
 # $(1) block, $(2) stage script, $(3) results folder, $(4) netlist, $(5) SDC,
@@ -39,13 +42,13 @@ place: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 abstract: $(PART_VIEWS)
 
 # partition
-$(PART_DIR)/floorplan.odb $(PART_DIR)/floorplan.def &: flow/psf_part/floorplan.tcl $(COMMON_FLOW) $(PART_NETLIST)
+$(PART_DIR)/floorplan.odb $(PART_DIR)/floorplan.def &: flow/psf_part/floorplan.tcl $(PART_SETUP) $(COMMON_FLOW) $(PART_NETLIST)
 	$(call run_stage,psf_part,flow/psf_part/floorplan.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
 
-$(PART_DIR)/pdn.odb $(PART_DIR)/pdn.def &: flow/psf_part/pdn.tcl $(PART_DIR)/floorplan.odb
+$(PART_DIR)/pdn.odb $(PART_DIR)/pdn.def &: flow/psf_part/pdn.tcl $(PART_SETUP) $(PART_DIR)/floorplan.odb
 	$(call run_stage,psf_part,flow/psf_part/pdn.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
 
-$(PART_DIR)/place.odb $(PART_DIR)/place.def &: flow/psf_part/place.tcl flow/spares.tcl $(PART_DIR)/pdn.odb $(PART_CONSTRAINTS)
+$(PART_DIR)/place.odb $(PART_DIR)/place.def &: flow/psf_part/place.tcl $(PART_SETUP) flow/spares.tcl $(PART_DIR)/pdn.odb $(PART_CONSTRAINTS)
 	$(call run_stage,psf_part,flow/psf_part/place.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_SDC))
 
 # Views of the routed partition for the top. Each corner is written in a
@@ -67,13 +70,13 @@ TOP_VARS = ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef PART_LATENCY=$(PART_DIR)/psf
   ADDITIONAL_TYP_LIBS=$(PART_DIR)/psf_part_typ.lib \
   ADDITIONAL_FAST_LIBS=$(PART_DIR)/psf_part_fast.lib
 
-$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: flow/psf_top/floorplan.tcl $(COMMON_FLOW) $(TOP_NETLIST) $(PART_VIEWS)
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: flow/psf_top/floorplan.tcl $(TOP_SETUP) $(COMMON_FLOW) $(TOP_NETLIST) $(PART_VIEWS)
 	$(call run_stage,psf_top,flow/psf_top/floorplan.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
 
-$(TOP_DIR)/pdn.odb $(TOP_DIR)/pdn.def &: flow/psf_top/pdn.tcl $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/pdn.odb $(TOP_DIR)/pdn.def &: flow/psf_top/pdn.tcl $(TOP_SETUP) $(TOP_DIR)/floorplan.odb
 	$(call run_stage,psf_top,flow/psf_top/pdn.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
 
-$(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: flow/psf_top/place.tcl flow/spares.tcl $(TOP_DIR)/pdn.odb $(TOP_CONSTRAINTS)
+$(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: flow/psf_top/place.tcl $(TOP_SETUP) flow/spares.tcl $(TOP_DIR)/pdn.odb $(TOP_CONSTRAINTS)
 	$(call run_stage,psf_top,flow/psf_top/place.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_VARS))
 
 # pictures of the finished levels
@@ -107,10 +110,10 @@ route: $(PART_DIR)/route.def $(TOP_DIR)/route.def
 gds: $(PART_DIR)/final.gds $(PART_DIR)/psf_part.gds $(PART_VIEWS) $(TOP_DIR)/final.gds
 
 # partition
-$(PART_DIR)/cts.odb $(PART_DIR)/cts.def &: flow/psf_part/cts.tcl $(STAGE_FLOW) $(PART_DIR)/place.odb $(PART_CONSTRAINTS)
+$(PART_DIR)/cts.odb $(PART_DIR)/cts.def &: flow/psf_part/cts.tcl $(PART_SETUP) $(STAGE_FLOW) $(PART_DIR)/place.odb $(PART_CONSTRAINTS)
 	$(call run_stage,psf_part,flow/psf_part/cts.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
 
-$(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(STAGE_FLOW) $(PART_DIR)/cts.odb
+$(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(PART_SETUP) $(STAGE_FLOW) $(PART_DIR)/cts.odb
 	$(call run_stage,psf_part,flow/psf_part/route.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
 
 $(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(PART_DIR)/route.odb
@@ -142,10 +145,10 @@ $(PART_DIR)/psf_part.gds: $(PART_DIR)/final.gds
 	cp $< $@
 
 # top
-$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(STAGE_FLOW) $(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(PART_VIEWS)
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(TOP_SETUP) $(STAGE_FLOW) $(TOP_DIR)/place.odb $(TOP_CONSTRAINTS) $(PART_VIEWS)
 	$(call run_stage,psf_top,flow/psf_top/cts.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
 
-$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(STAGE_FLOW) $(TOP_DIR)/cts.odb
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(TOP_SETUP) $(STAGE_FLOW) $(TOP_DIR)/cts.odb
 	$(call run_stage,psf_top,flow/psf_top/route.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(TOP_DIR)/route.odb
