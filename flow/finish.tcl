@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/stages.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # filler cells
 filler_placement $fill_cells
