@@ -92,7 +92,7 @@ doc/layout_%.png: flow/picture.tcl $(BUILD)/%/final.def $(PART_DIR)/psf_part.lef
 
 # Stages after placement: clock tree, routing, finishing and the GDS. The
 # tree and the repairs read the layout constraints, which leave scan_en free.
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 
 KLAYOUT ?= klayout
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -107,6 +107,7 @@ $(PART_DIR)/route_overflow.txt $(TOP_DIR)/route_overflow.txt: $(BUILD)/%/route_o
 	python3 tools/route_overflow.py $(@D)/route.log > $@.tmp
 	mv $@.tmp $@
 route: $(PART_DIR)/route.def $(TOP_DIR)/route.def
+eco: $(PART_DIR)/eco.odb $(TOP_DIR)/eco.odb
 gds: $(PART_DIR)/final.gds $(PART_DIR)/psf_part.gds $(PART_VIEWS) $(TOP_DIR)/final.gds
 
 # partition
@@ -116,7 +117,14 @@ $(PART_DIR)/cts.odb $(PART_DIR)/cts.def &: flow/psf_part/cts.tcl $(PART_SETUP) $
 $(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(PART_SETUP) $(STAGE_FLOW) $(PART_DIR)/cts.odb
 	$(call run_stage,psf_part,flow/psf_part/route.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
 
-$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(PART_DIR)/route.odb
+# The ECO stage times the routed level on extracted parasitics and repairs
+# only what fails, so with nothing to fix its database is the routed one.
+ECO_FLOW := flow/eco_steps.tcl
+
+$(PART_DIR)/eco.odb $(PART_DIR)/eco.def $(PART_DIR)/eco.rpt &: flow/psf_part/eco.tcl $(ECO_FLOW) $(PART_SETUP) $(STAGE_FLOW) $(PART_DIR)/route.odb
+	$(call run_stage,psf_part,flow/psf_part/eco.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
+
+$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(PART_DIR)/eco.odb
 	$(call run_stage,psf_part,flow/finish.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC),,finish)
 
 # The kit's cells and memories are merged into the streamed DEF, and at the
@@ -151,7 +159,10 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(TOP_SETUP) $(STA
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(TOP_SETUP) $(STAGE_FLOW) $(TOP_DIR)/cts.odb
 	$(call run_stage,psf_top,flow/psf_top/route.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(TOP_DIR)/route.odb
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.rpt &: flow/psf_top/eco.tcl $(ECO_FLOW) $(TOP_SETUP) $(STAGE_FLOW) $(TOP_DIR)/route.odb
+	$(call run_stage,psf_top,flow/psf_top/eco.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(TOP_DIR)/eco.odb
 	$(call run_stage,psf_top,flow/finish.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS),finish)
 
 $(TOP_DIR)/final.gds: flow/stream_gds.py flow/active_fill.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
