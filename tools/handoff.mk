@@ -1,0 +1,97 @@
+# Hand-off views of psf_top for chip integration, and the check of its timing
+# models against the routed layout. Included from the Makefile after pnr.mk.
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift bist
+TOP_ABSTRACT_SDC := $(TOP_DIR)/abstract/psf_top_func.sdc
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/psf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/psf_top_$(corner).lib)
+HANDOFF_MAPS := $(HANDOFF_DIR)/psf_top_spares.csv $(HANDOFF_DIR)/psf_top_pins.csv
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_MAPS) $(HANDOFF_DIR)/psf_top.gds \
+  $(HANDOFF_DIR)/psf_top.v $(HANDOFF_DIR)/psf_part.v $(HANDOFF_DIR)/psf_top.spef $(HANDOFF_DIR)/psf_part.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/psf_top_$(mode).sdc)
+
+.PHONY: handoff views-check
+handoff: $(HANDOFF_FILES)
+
+# The top's models, like the partition's, come from constraints without
+# set_driving_cell, which would otherwise be counted into every arc.
+$(TOP_ABSTRACT_SDC): $(TOP_CONSTRAINTS)
+	@mkdir -p $(@D)
+	for file in constraints/psf_top*.sdc; do grep -v set_driving_cell $$file > $(@D)/$$(basename $$file); done
+
+.SECONDARY: $(TOP_DIR)/psf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/psf_top_$(corner).lib)
+
+$(TOP_DIR)/psf_top.lef: flow/abstract.tcl $(TOP_DIR)/final.odb $(TOP_ABSTRACT_SDC) $(PART_VIEWS)
+	$(call run_stage,psf_top,flow/abstract.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_ABSTRACT_SDC),$(TOP_VARS) ABSTRACT_VIEW=lef,abstract_lef)
+
+$(TOP_DIR)/psf_top_%.lib: flow/abstract.tcl $(TOP_DIR)/final.odb $(TOP_ABSTRACT_SDC) $(PART_VIEWS)
+	$(call run_stage,psf_top,flow/abstract.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_ABSTRACT_SDC),$(TOP_VARS) ABSTRACT_VIEW=lib CORNER=$*,abstract_$*)
+
+# The router's own first line and its note on early arcs give way to the
+# project's header.
+$(HANDOFF_DIR)/psf_top.lef: $(TOP_DIR)/psf_top.lef
+	@mkdir -p $(@D)
+	{ echo "# generated-by: flow/abstract.tcl (make handoff) from $(TOP_DIR)/final.odb"; \
+	  sed -e '1{/generated-by: laypnr/d}' $<; } > $@
+
+$(HANDOFF_DIR)/psf_top_%.lib: $(TOP_DIR)/psf_top_%.lib
+	@mkdir -p $(@D)
+	{ echo "/* generated-by: flow/abstract.tcl (make handoff) from $(TOP_DIR)/final.odb and $(TOP_ABSTRACT_SDC), corner $* */"; \
+	  echo "/* Early (min) arcs are the timing groups that carry an sdf_cond. */"; \
+	  sed -e '1{/generated-by: laypnr/d}' -e '/Early times stand in the groups with an sdf_cond/d' $<; } > $@
+
+$(HANDOFF_DIR)/psf_top.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.v: $(BUILD)/%/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The kit's extraction rules hold one model, so each level has one SPEF,
+# which serves the slow and the fast corner alike.
+$(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each mode as one file, with the shared top constraints written in place.
+$(HANDOFF_DIR)/psf_top_%.sdc: constraints/psf_top_%.sdc constraints/psf_top.sdc
+	@mkdir -p $(@D)
+	{ echo "# generated-by: make handoff from $< and constraints/psf_top.sdc"; \
+	  awk '/^source .*psf_top\.sdc\]/ { while ((getline line < "constraints/psf_top.sdc") > 0) print line; next } { print }' $<; } > $@
+
+$(HANDOFF_MAPS) &: scripts/handoff_maps.py $(TOP_DIR)/final.def $(PART_DIR)/final.def
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/handoff_maps.py --top $(TOP_DIR)/final.def --part $(PART_DIR)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --spares $(HANDOFF_DIR)/psf_top_spares.csv --pins $(HANDOFF_DIR)/psf_top_pins.csv
+
+# Timing at each level's ports in the routed layout, the top flat with both
+# levels' parasitics, one corner a session
+VIEWS_DIR := $(BUILD)/views
+PORT_TIMING_VARS := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) RESULTS_DIR=$(VIEWS_DIR) \
+  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v PART_SPEF=$(PART_DIR)/final.spef TOP_SPEF=$(TOP_DIR)/final.spef
+
+$(VIEWS_DIR)/psf_top_%.txt: flow/port_timing.tcl $(TOP_ABSTRACT_SDC) $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.spef
+	@mkdir -p $(@D)
+	env DESIGN_NAME=psf_top CORNER=$* SDC_FILE=$(TOP_ABSTRACT_SDC) PORT_REPORT=$@.part $(PORT_TIMING_VARS) \
+	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(VIEWS_DIR)/psf_top_$*.log flow/port_timing.tcl
+	mv $@.part $@
+
+$(VIEWS_DIR)/psf_part_%.txt: flow/port_timing.tcl $(PART_DIR)/abstract/psf_part_func.sdc $(PART_DIR)/final.v $(PART_DIR)/final.spef
+	@mkdir -p $(@D)
+	env DESIGN_NAME=psf_part CORNER=$* SDC_FILE=$(PART_DIR)/abstract/psf_part_func.sdc PORT_REPORT=$@.part $(PORT_TIMING_VARS) \
+	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(VIEWS_DIR)/psf_part_$*.log flow/port_timing.tcl
+	mv $@.part $@
+
+VIEWS_LIB_DIR ?= $(HANDOFF_DIR)
+
+views-check: $(foreach level,psf_top psf_part,$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_DIR)/$(level)_$(corner).txt)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/psf_top_$(corner).lib $(PART_DIR)/psf_part_$(corner).lib)
+	status=0; \
+	python3 scripts/check_views.py --sdc constraints/psf_top.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_LIB_DIR)/psf_top_$(corner).lib=$(VIEWS_DIR)/psf_top_$(corner).txt) || status=1; \
+	python3 scripts/check_views.py --sdc constraints/psf_part.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(PART_DIR)/psf_part_$(corner).lib=$(VIEWS_DIR)/psf_part_$(corner).txt) || status=1; \
+	exit $$status
