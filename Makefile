@@ -14,6 +14,7 @@ reset_ports = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[
 
 include tools/synth.mk
 -include tools/pnr.mk
+-include tools/handoff.mk
 -include tools/sim.mk
 -include tools/eqcheck.mk
 -include tools/gls_sim.mk
