@@ -97,6 +97,19 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Hand-off views for chip integration, as make handoff writes them
+[[rebuilt]]
+committed = "views/psf_top.lef"
+built = "build/handoff/psf_top.lef"
+
+[[rebuilt]]
+committed = "views/psf_top_*.lib"
+built = "build/handoff/psf_top_*.lib"
+
+[[rebuilt]]
+committed = "views/psf_top_*.csv"
+built = "build/handoff/psf_top_*.csv"
+
 # Hardened partition, with the views that its layout writes
 [[macro]]
 name = "psf_part"
