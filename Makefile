@@ -95,8 +95,9 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 
 # full sign-off of both levels, the partition first, then the top beside the project's own checks of the finished
 # layouts: floorplan, scan, spares and decap, routing, flat timing and clk, equivalence, the strict
-# antenna deck, the Metal1 pin grid, scan shift, self-test and TAP on the routed netlists, and the
-# four-state reset check
+# antenna deck, the Metal1 pin grid, the hand-off timing models against the routed layout, scan
+# shift, self-test and TAP on the routed netlists, and the four-state reset check. The sign-off
+# compares the committed hand-off views with the ones built here.
 # The top's DRC runs the kit's decks side by side over the whole die, at 8 to 27 GB each, so its
 # sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3. With
 # swap beside the memory, SIGNOFF_CORES_psf_top=4 shortens it. The project's own checks read only
@@ -110,7 +111,7 @@ RECORD ?=
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds \
-  $(ROUTE_FIGURES)
+  $(ROUTE_FIGURES) $(HANDOFF_VIEWS) $(HANDOFF_MAPS)
 	status=0; \
 	signoff run signoff/psf_part.toml $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/psf_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top.log 2>&1 & \
@@ -124,6 +125,7 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	$(MAKE) --no-print-directory eqcheck || status=1; \
 	$(MAKE) --no-print-directory antenna-check || status=1; \
 	$(MAKE) --no-print-directory offgrid-check || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory scan-sim gls gls-xcheck || status=1; \
 	wait $$top || status=1; \
 	cat build/signoff.psf_top.log; \
