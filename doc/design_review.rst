@@ -125,9 +125,11 @@ alone before the layout was judged, with the figures the layout then gave.
        write path, self-test drivers and read compare sit in the logic block east of it, 220 to
        350 nets cross into the 13 rows of the access band, which give about 234 tracks.
      - risk
-     - No change to the plan: the placement puts the self-test drivers, masks and read
-       registers in the access band under their pins, and the rows stop one row short of the
-       macro, which keeps its pin edge free for access.
+     - The placement puts the self-test drivers, masks and read registers in the access band
+       under their pins, and the rows stop one row short of the macro, which keeps its pin edge
+       free for access. The first layout still ended one track over after the repairs, at the
+       corner where the block's nets turn into the band, so the logic block now starts 20 um
+       east of the macro's keep-out.
      - top global route: 0 tracks over at the first route and after repairs (route check)
    * - T2
      - Across the strip the two south bands are 275 um apart, so a point in the middle of the
@@ -144,10 +146,10 @@ alone before the layout was judged, with the figures the layout then gave.
        counted over the strip and the north band, as before.
      - spare-cell coverage check (the partitions' band, channels included, is left out)
    * - T4
-     - The utilization of 61.8% holds by construction, since the logic block's east end is
+     - The utilization of 61.9% holds by construction, since the logic block's east end is
        solved from the target, and it hides that the top's whole area is about 20% filled.
      - note
-     - The specification gives all three figures (61.8% of rows and ``u_rbuf``, 43.2% of rows
+     - The specification gives all three figures (61.9% of rows and ``u_rbuf``, 43.3% of rows
        by cells alone, about 20% of the top's area) and why the die is this size. The
        floorplan check holds the first to 62% within 1.5 points.
      - floorplan check

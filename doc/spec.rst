@@ -484,8 +484,8 @@ die                                         4,221.60 x 2,109.24   8,904,368 um2
 north band above the partitions             15.12 um
 south strip under the partitions            287.28 um
 top cells and ``u_rbuf``                    5,646 cells           283,299 um2
-top rows, sized from the netlist                                  307,973 um2
-top utilization at the floorplan            61.8%
+top rows, sized from the netlist                                  307,824 um2
+top utilization at the floorplan            61.9%
 ==========================================  ====================  ===============
 
 The partition outline snaps to the kit's site (0.48 um) and row (3.78 um) grids. The partitions
@@ -568,23 +568,25 @@ north spans             two rows over each partition's          24,542      digi
 north islands           one row, 63.84 um long, in each gap     965         spare clusters
                         between spans wider than 200 um and at
                         a die end with over 100 um to spare
-access band and logic   ``u_rbuf``'s access band under it, from 202,678     merger, result FIFO,
+access band and logic   ``u_rbuf``'s access band under it, from 202,529     merger, result FIFO,
 block                   60 um west of it, and a block east of               ring node,
-                        it over the whole strip (1,452.88 to                registers, TAP,
-                        2,071.68 um at RTL freeze)                          self-test control,
+                        it over the whole strip (1,472.88 to                registers, TAP,
+                        2,091.36 um at RTL freeze)                          self-test control,
                                                                             clock root
-**total**                                                       **307,973**
+**total**                                                       **307,824**
 ======================  ======================================  ==========  ====================
 
 The bands and islands are fixed by the pins and the spare-cell reach. The logic block takes the
 rest: the floorplan computes the rows wanted, (cells after scan swap + ``u_rbuf``) / 0.62 -
 ``u_rbuf`` = (133,908 + 150,102) / 0.62 - 150,102 = 307,979 um2, subtracts what the bands, spans,
 islands and access band hold, and sets the block's east end so that the block's rows (70 rows
-between the two south bands, 264.6 um) make up the difference, to the site grid. With the
-synthesized cells as placed at the floorplan (133,197 um2) that is 61.8%. The areas in the
+between the two south bands, 264.6 um) make up the difference, to the site grid. The block starts 20 um east of ``u_rbuf``'s keep-out rather than
+flush against it: the nets from the block into the access band turn the corner there, and with
+the block flush global routing ended one track over on that corner after the repairs. With the
+synthesized cells as placed at the floorplan (133,197 um2) that is 61.9%. The areas in the
 table are measured on the floorplan, each row counted once, so the rows under ``u_rbuf`` that
 lie in the south-edge band count there. The figure is over the top's rows and ``u_rbuf``: the
-cells alone fill 43.2% of the rows, and the top's whole area outside the partitions (the strip,
+cells alone fill 43.3% of the rows, and the top's whole area outside the partitions (the strip,
 the north band and the three channels, 1.38 mm2) is about 20% filled, because the die's size is
 set by the partitions and the strip's height by ``u_rbuf`` and its access band. Every row piece is at
 least 63.84 um long, so that at least one pair of the TopMetal1 straps (4 um wide, 4 um apart,

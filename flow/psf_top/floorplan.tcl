@@ -150,7 +150,7 @@ foreach span [concat $spans [list [list $die_width $die_width]]] {
 
 # access band and logic block, sized from the netlist
 set access [list [expr {$rbuf_x1 - $rbuf_west}] 0 [expr {$rbuf_x2 + $halo_x}] $rbuf_y1]
-set block_x1 [expr {$rbuf_x2 + $halo_x}]
+set block_x1 [expr {$rbuf_x2 + $halo_x + $rbuf_mouth}]
 set cell_area [cell_area_after_scan]
 set memory_area [expr {([$rbuf_box dx] / double($dbu)) * ([$rbuf_box dy] / double($dbu))}]
 set rows_wanted [expr {($cell_area + $memory_area) / $plan(utilization_top) - $memory_area}]

@@ -12,6 +12,10 @@ set north_rows 2
 set north_margin 40.0
 set rbuf_west 60.0
 set island_length 64.0
+# The nets from the logic block into the access band turn the corner at
+# u_rbuf's south-east end, where global routing overflowed with the block
+# flush against the keep-out. The block starts this far east of it.
+set rbuf_mouth 20.0
 
 # power grid
 # TopMetal2 pairs of 8 um keep 6 um apart, over the 5 um that the kit wants
