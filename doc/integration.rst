@@ -1,49 +1,359 @@
 Integration notes
 =================
 
-These notes are for the chip integrator. Ports, registers and word formats are in the interface
-specification, and budgets and the floorplan in the specification.
+``psf_top`` is delivered as one hard block of 4,221.60 x 2,109.24 um (8.90 mm2). Its four
+partitions ``u_part0`` to ``u_part3`` sit in a row 15 um below the north edge, and the top's own
+logic, the result FIFO ``u_rbuf`` and the clock root are in the strip under them. Ports,
+registers and word formats are given in the interface specification, and the budgets and
+floorplan behind them in the specification.
 
 Placement on the chip
 ---------------------
 
-The block is one rectangle, twice as wide as it is tall, placed with its north edge against the
-digitizer array. Each digitizer port ``digK_*`` enters on the north edge above partition K. The
-result port, the ring, the TAP, the clock, the resets and the scan ports are on the south edge,
-with ``clk`` at the middle of that edge. Signals use Metal1 to Metal5. TopMetal1 and TopMetal2
-carry power, and the chip grid feeds each rail through six taps on TopMetal2, three on each long
-edge, at one sixth, one half and five sixths of its length. Each tap is a 20 um pin on the
-rail's TopMetal2 strap nearest that edge:
+The block is placed unrotated (orientation N), with its north edge against the digitizer array
+and its south edge toward the serializer. Each digitizer port ``digK_*`` enters on the north edge
+above partition K, ``dig0`` at the west end. The result port, the ring, the TAP, the clocks, the
+resets and the scan ports are on the south edge, with ``clk`` at x = 2,111.04 um, in the middle
+of that edge. Every signal pin is a Metal4 shape 0.2 um wide and 0.72 um deep at the edge, and the
+pin map gives each position.
+
+=====================  =================================================  ===================
+layers                 use inside the outline                             in the LEF view
+=====================  =================================================  ===================
+Metal1 to Metal5       signals, cell rails on Metal1, the partitions'     obstructed
+                       straps and the straps over ``u_rbuf`` on Metal5
+TopMetal1              supply straps, which are also the partitions'      obstructed
+                       supply pins
+TopMetal2              supply straps over the whole die and the taps      obstructed, 12 taps
+=====================  =================================================  ===================
+
+``views/psf_top.lef`` obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
+no chip route crosses the block and the chip grid meets it only at the taps. The obstruction
+starts at y = -0.63 um, not at the die edge, because the top's TopMetal1 VSS straps end 0.63 um
+below the south edge in the current layout. A serializer abutted at y = 0 would touch them, so
+the chip must keep that strip free.
+
+The block is filled. Metal fill on Metal1 to TopMetal2 is in each level's database before
+extraction (the partition leaves TopMetal2 to the top), so the SPEF files include it. Activ
+fill is added to each level's GDS after streaming, the partitions carrying their own and the
+top filling only outside them. The integrator adds no fill and no other shape inside the
+outline.
+
+Supply
+------
+
+The chip grid feeds each rail through six taps on TopMetal2, three on each long edge, at one
+sixth, one half and five sixths of the width. Each tap is a 20 um pin on the rail's TopMetal2
+strap nearest that edge.
 
 ======  =========================  =============================
-rail    x (um)                     y of the strap (um)
+rail    x of the tap centres (um)  y of the strap (um)
 ======  =========================  =============================
-VDD     703.6, 2110.8, 3518.0      0.0 to 8.0; 2088.5 to 2100.5
-VSS     703.6, 2110.8, 3518.0      14.0 to 22.0; 2105.6 to 2108.0
+VDD     703.6, 2110.8, 3518.0      0.0 to 8.0, 2088.5 to 2100.5
+VSS     703.6, 2110.8, 3518.0      14.0 to 22.0, 2105.6 to 2108.0
 ======  =========================  =============================
 
-Clocks and resets
------------------
+Inside, the top's TopMetal2 straps meet the partitions' TopMetal1 pins, and a ground bus across
+the partitions' south edges and a supply bus across their north edges carry the current between
+the long edges. Static drop is signed off at the power of the sustained workload (all four
+engines on four-pass fits back to back, over the window that the testbench prints) at the
+typical corner, 1.2 V and 25 C. The limits at that power are 1.0% for the top and 0.6% for a
+partition, which is 2% in all at 1.25 times the power (the specification, section Power).
+
+FIGURE marks a value that the sign-off run of the final layout fills in. The partition's power
+and its drop on the current layout come from the sign-off power and IR checks.
+
+.. table:: Power and static drop
+
+   ================================================  ==============================  =======
+   figure                                            value                           limit
+   ================================================  ==============================  =======
+   block power over the workload window              FIGURE mW
+   current per tap at 1.25 times that power          FIGURE mA
+   static drop of the top, taps to partition pins    FIGURE %                        1.0%
+   power of one partition over the window            51.21 mW
+   static drop of a partition                        FIGURE % (0.068% on the         0.6%
+                                                     current layout)
+   ================================================  ==============================  =======
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and every crossing between them is
+synchronized inside the block, so the chip needs no phase relation between them.
+
+==========  ==================================  ==========================  ===========
+clock       period                              logic                       pin x (um)
+==========  ==================================  ==========================  ===========
+clk         7.8125 ns (128 MHz), 40 ns in       windows, fits, results,     2,111.04
+            scan shift                          memories, self-test
+ring_clk    40 ns (25 MHz)                      ring nodes                  507.84
+tck         100 ns (10 MHz)                     TAP                         1,941.12
+==========  ==================================  ==========================  ===========
 
 ``clk`` shares its root with the digitizer columns and the serializer. The block's insertion
-delay from its ``clk`` port is budgeted at 5.1 ns at most, so that the three balance. ``ring_clk``
-and ``tck`` are asynchronous to ``clk`` and to each other. Each reset must stay low for at least
-400 ns. After ``rst_n`` the digitizer must restart at a header beat.
+delay from its ``clk`` pin is budgeted at 5.1 ns at most so that the three can be balanced, and
+its skew at 0.7 ns. The figures below are from flat timing of both levels with their parasitics
+(``make flat-timing``) on the layout of commit dc74034, in which the top's logic block starts
+20 um east of the keep-out around ``u_rbuf``.
 
-Bring-up
---------
+==============================================  =====================  =====================
+clk tree, from the block's pin                  slow (1.08 V, 125 C)   fast (1.32 V, -40 C)
+==============================================  =====================  =====================
+insertion delay, latest sink                    2.881 ns               1.384 ns
+late arrivals over all 29,190 sinks             2.093 to 2.881 ns      0.920 to 1.384 ns
+early arrivals over all sinks                   1.894 to 2.606 ns      0.832 to 1.252 ns
+skew over the 29,173 registers                  0.505 ns               0.377 ns
+spread over all sinks, memories included        0.788 ns               0.464 ns
+==============================================  =====================  =====================
+
+The 17 memories take their clock 0.252 to 0.359 ns (slow corner) ahead of the registers that
+capture their data, on purpose, which is why the spread is larger than the skew. In the same run
+the worst setup slack over the three modes is +0.117 ns (slow corner) and the worst hold slack
++0.037 ns (fast corner).
+
+Port timing
+-----------
+
+``views/psf_top_slow.lib`` and ``views/psf_top_fast.lib`` model each port against its clock at
+the block's pin, with the clock tree inside. They are written from the functional constraints
+and carry no clock uncertainty, while the block itself was closed with 0.23 ns for setup and
+50 ps for hold. The table gives the models' figures at zero slews and a 20 fF output load,
+as a range over the bits of each group. Setup and hold count from the clock edge at the pin and
+include the block's 5% OCV. Clock-to-output times are given without it, since a reader derates
+them as cell delays. A negative setup means the data may arrive after the edge at the pin,
+because the clock reaches the registers only after the tree. The budgets are the external
+delays of the mode constraints, counted from the mean clock arrival at the block's registers,
+each with a minimum of 0. The sign-off configuration holds the same budgets. All figures are
+in ns.
+
+=========================  ========  ==========  ======  ===================  ===================
+ports                      clock     arc         budget  slow                 fast
+=========================  ========  ==========  ======  ===================  ===================
+``dig*_data``,             clk       setup       3.9     -1.054 to 0.629      -0.503 to 0.203
+``dig*_valid``                       hold                1.294 to 1.514       0.603 to 0.682
+``dig*_ready``             clk       to output   3.9     3.126 to 4.507       1.354 to 1.965
+``res_data``,              clk       to output   3.5     2.731 to 4.591       1.154 to 1.913
+``res_valid``
+``res_ready``              clk       setup       3.5     1.173                0.458
+                                     hold                1.500                0.650
+``ring_in``,               ring_clk  setup       16      -0.824 to 2.977      -0.423 to 1.154
+``ring_in_valid``                    hold                1.163 to 1.260       0.563 to 0.595
+``ring_out``,              ring_clk  to output   16      2.428 to 2.641       1.117 to 1.202
+``ring_out_valid``
+``tms``, ``tdi``           tck       setup       40      0.747 to 1.165       0.268 to 0.451
+                                     hold                -0.206 to 0.168      -0.056 to 0.096
+``trst_n``                 tck       setup       40      2.962                1.223
+                                     setup fall          -0.312               -0.154
+                                     hold                0.135                0.088
+                                     hold fall           0.423                0.201
+``tdo``, ``tdo_en``        tck fall  to output   40      1.115 to 1.130       0.487 to 0.493
+``scan_in``, clk chains    clk       setup       4.0     -1.624 to -0.110     -0.686 to -0.110
+                                     hold                0.713 to 1.965       0.372 to 0.826
+``scan_in``, ring chains   ring_clk  setup       4.0     -0.658 to -0.258     -0.348 to -0.214
+                                     hold                0.667 to 1.069       0.391 to 0.518
+``scan_out``, clk chains   clk       to output   4.0     2.860 to 4.550       1.212 to 2.082
+``scan_out``, ring chains  ring_clk  to output   4.0     2.518 to 4.335       1.118 to 1.854
+``rst_n``                  clk       release     5.0     1.590                0.631
+``ring_rst_n``             ring_clk  release     10.0    2.754                1.065
+=========================  ========  ==========  ======  ===================  ===================
+
+``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, so ``trst_n`` is also checked
+against that edge (the rows marked fall), and its release must settle within half a ``tck``
+period. For the two resets the budget is the bound on the spread from the pin to the flops
+(30 ns in scan shift), not an input delay. ``scan_en`` and ``test_mode`` are held by case
+analysis in each mode and have no arcs.
+
+``make views-check`` holds the models to the flat timing of the routed layout at both corners,
+within 25 ps, which is half the hold uncertainty. On the current views the largest difference is
+9 ps. The check covers the digitizer, result, ring and TAP ports of the top and the partition's
+own ports, and leaves the scan and reset arcs out.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and must stay low for at least 400 ns (10
+``ring_clk``, 51 ``clk`` and 4 ``tck`` cycles). The length is derived in the specification,
+section Minimum reset length.
+
+==============  ========  ========================================  ============================
+reset           domain    release                                   constraint on the pin
+==============  ========  ========================================  ============================
+``rst_n``       clk       through two-flop synchronizers in the     spread to the flops at most
+                          top and in each partition, at the second  5.0 ns, and 4.0 ns up to the
+                          ``clk`` edge after the pin rises          partitions' pins
+``ring_rst_n``  ring_clk  as ``rst_n``, at the second ``ring_clk``  spread at most 10.0 ns, and
+                          edge                                      9.0 ns up to the partitions
+``trst_n``      tck       directly, without a synchronizer, so the  a TAP input with a 40 ns
+                          TAP follows IEEE 1149.1 from the first    budget against ``tck``
+                          ``tck`` edge
+==============  ========  ========================================  ============================
+
+A reset of one domain leaves the others running. ``rst_n`` clears the queues, engines, result
+FIFO and configuration registers, but the memories keep their templates and walk tables. After
+``rst_n`` the digitizer must restart at a header beat. ``trst_n`` aborts a running self-test. In
+``test_mode`` the synchronizers are bypassed and the reset pins drive the flops directly. The
+specification, section Resets, lists what each reset clears.
+
+Configuration ring
+------------------
+
+The ring is byte wide on ``ring_clk``. It runs from the host's ``ring_in`` through node 0 (the
+top) and nodes 1 to 4 (``u_part0`` to ``u_part3``) back to ``ring_out``, five cycles later.
+Frames for nodes 5 to 7 pass through unchanged. A frame is 11 bytes on consecutive cycles with
+``ring_in_valid`` high, a header, two address bytes and eight data bytes, least significant
+first. Frames are separated by at least one idle cycle. The header holds the node in bits [7:5],
+the operation in bits [4:2], REFUSED in bit 1 and DONE in bit 0, and the host sends both status
+bits as 0. The operations and register maps are in the interface specification, section
+Configuration ring. The host keeps to three rules:
+
+* At most one frame goes to a node every 32 ``ring_clk`` cycles, header to header, and a read
+  is collected no sooner than 32 cycles after it. Frames for other nodes may follow one idle
+  cycle apart.
+* A frame that comes back with REFUSED set was not taken and is sent again.
+* A register or memory read returns its data in a later COLLECT frame to the same node, which
+  comes back with DONE set and the data in bytes 3 to 10. A COLLECT that returns with DONE clear
+  is sent again later.
+
+For example (bytes in hex, header first), CTRL.ENABLE of ``u_part1`` (node 2) is set by the
+frame 44 00 00 01 00 00 00 00 00 00 00. Its STATUS is read by 48 01 00 and eight zero bytes.
+A frame 54 with ten zero bytes, sent 32 cycles later, comes back as 55 with the status in bytes
+3 and 4. Reading the top's ID register (node 0, address 0, value 0x0000_0000_5053_4601) is a
+quick first check of the ring.
 
 After reset every engine is disabled (CTRL.ENABLE = 0). Load each partition's templates, walk
-table, thresholds and switch levels over the ring, then set CTRL.ENABLE. A frame that comes back
-with REFUSED set must be sent again. Register and memory reads return their data in a later
-COLLECT frame to the same node. After memory self-test the templates and walk tables must be
-loaded again, since the test overwrites every macro.
+tables, thresholds and switch levels over the ring, then set CTRL.ENABLE.
 
-Test
+Memory self-test
+----------------
+
+Self-test runs March C- on all 17 memories at once, at ``clk``, and is started and read through
+the TAP only. The ring has no register for it. The TAP follows IEEE 1149.1 with a 4-bit
+instruction register and no boundary-scan register, because the block has no pads. Its IDCODE
+is 0x15053001, whose manufacturer field (now 0) is assigned at chip integration.
+
+#. Reset the TAP with ``trst_n``. IDCODE is selected and RUN is 0.
+#. Load MBIST_CTRL (1000) and shift in a 1. At Update-DR, RUN = 1 crosses into ``clk`` and the
+   block goes quiet. ``in_ready`` and ``res_valid`` fall, the fit in flight is dropped and every
+   queue is emptied.
+#. After about 80 us (a 512-word memory takes a little over 10,240 ``clk`` cycles), load
+   MBIST_STATUS (1001) and shift out its 18 bits, least significant first. Repeat until bit 0
+   (done) reads 1.
+#. Read the fail bits with RUN still 1. They clear at once when RUN falls, while done takes up
+   to 300 ns to follow.
+#. Shift a 0 into MBIST_CTRL. This clears done and the fail bits and ends the test.
+#. Load the templates and walk tables again, since the test overwrites every memory, and set
+   CTRL.ENABLE.
+
+=======  ==========================================================================
+bits     MBIST_STATUS
+=======  ==========================================================================
+0        done, all 17 engines finished and every fail bit final
+1 to 4   ``u_part0`` memories ``u_wbuf``, ``u_tpl_a``, ``u_tpl_b``, ``u_walk`` failed
+5 to 16  ``u_part1`` to ``u_part3``, four bits each in the same order
+17       ``u_rbuf`` failed
+=======  ==========================================================================
+
+A fail bit reports that the March found a wrong word in that memory. The fail bits read 0 while
+done reads 0.
+
+Scan
 ----
 
-Scan uses mux-D flops with ``scan_en`` and ``test_mode``, in chains of at most 600 flops that each
-stay on one clock. The top's own chains are ``scan_in[3:0]``, and partition K's fourteen chains
-follow at ``scan_in[4 + 14K +: 14]``, the last of each group on ``ring_clk``. Memory self-test is
-started and read through the TAP (instructions MBIST_CTRL and MBIST_STATUS). The TAP has no
-boundary-scan register, because the block has no pads.
+Scan uses mux-D flops in 60 chains, each on one clock, through ``scan_in[59:0]`` and
+``scan_out[59:0]``. The TAP's flops are not scanned. ``scan_en`` selects shift and is also the
+clock gates' test enable. ``test_mode`` bypasses the reset synchronizers. In shift, ``scan_en``
+and ``test_mode`` are 1 and ``clk`` and ``ring_clk`` both run at 40 ns, each chain on its own
+clock.
+
+=====================  =====================  ==========  ======  ==========================
+chains                 bits                   clock       chains  flops per chain
+=====================  =====================  ==========  ======  ==========================
+top                    0 to 2                 clk         3       442, 442, 441
+top                    3                      ring_clk    1       170
+``u_partK``            4 + 14K to 16 + 14K    clk         13      536 (twelve), 530 (one)
+``u_partK``            17 + 14K               ring_clk    1       170
+=====================  =====================  ==========  ======  ==========================
+
+The longest chain is 536 flops, against a limit of 600 in the specification, section Scan.
+
+Pin map and spare map
+---------------------
+
+``views/psf_top_pins.csv`` lists the 480 signal pins and the 12 supply taps. Its columns are
+``pin``, ``direction``, ``interface`` (``digitizer K``, ``result``, ``ring``, ``TAP``, ``scan``,
+``reset``, ``clock`` or ``supply``), ``layer``, ``x_um`` and ``y_um`` (the centre of the
+shape), ``edge``, and ``partition`` (for a digitizer pin, the partition that its net reaches).
+
+``views/psf_top_spares.csv`` lists the spare cells for metal-only changes, with the columns
+``cluster``, ``instance``, ``master``, ``x_um`` and ``y_um`` (the lower-left corner of the cell
+in the block's coordinates), ``level`` (``top`` or ``partition``) and ``partition``. There are
+452 clusters, 116 in the top and 84 in each partition. Each holds a NAND2, a NOR2, an inverter,
+a buffer, a 2-input mux and a scan flop, with their inputs tied low, and every point of each
+level's rows is within 150 um of one.
+
+A metal-only change is made in the ECO stage of the level that holds the spares (``make eco``),
+which runs between routing and finishing. The change is written into the stage in place of its
+repairs. The stage opens an incremental global route (``global_route -start_incremental``),
+the spare cells' pins are reconnected in the database to the nets of the change, and the wires
+of every touched net are destroyed. ``global_route -end_incremental`` and ``detailed_route``
+then route those nets again, and the stage saves its eco database. Finishing and the GDS are
+rerun from it (``make gds``), and then ``make handoff``. No cell moves, so only metal and via
+layers change. A change inside the partition changes all four instances, since they share one
+layout. On the current layout the top's ECO stage finds nothing failing at either corner (worst
+setup slack +0.507 ns slow, worst hold slack +0.043 ns fast), so its eco database is the routed
+layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/``.
+
+============================================  ==========================================
+file                                          contents
+============================================  ==========================================
+``psf_top.gds``                               merged layout, with the kit's cells and
+                                              memories, the four partitions and all fill
+``psf_top.lef``                               outline, pins, taps and obstructions
+``psf_top_slow.lib``, ``psf_top_fast.lib``    timing models at the slow and fast corners
+``psf_top.v``, ``psf_part.v``                 final netlists of both levels
+``psf_top.spef``, ``psf_part.spef``           parasitics, one file per level
+``psf_top_func.sdc``,                         constraints of each mode, with the shared
+``psf_top_shift.sdc``, ``psf_top_bist.sdc``   top constraints written in
+``psf_top_pins.csv``, ``psf_top_spares.csv``  pin map and spare map
+============================================  ==========================================
+
+The LEF, the two Liberty files and the two maps are also committed under ``views/``. The
+sign-off rebuilds them and requires each committed file to equal the rebuilt one, with Liberty
+figures within 1%, so the committed views match the layout that was signed off.
+
+Known misses and weaknesses
+---------------------------
+
+Two items are listed as misses in the sign-off.
+
+* The top's DRC fails the rule ``metal1_pin_Offgrid``. The kit's memory layout has Metal1 pins
+  off the 5 nm grid, and the top's DRC reads the memories inside the partitions as drawn. All
+  14,336 markers of runs top-4 and top-5 lie inside the 16 partition memories (1,024 in each
+  512x64 and 512 in each 256x32), none elsewhere. ``make offgrid-check`` holds every other
+  Metal1 pin of the merged GDS to the grid. A chip DRC that reads the memories as drawn will
+  report the same markers.
+* Global routing of the partition ends 6 tracks over the adjusted capacity at the first route
+  and 7 after the repairs, on Metal2 beside and above ``u_tpl_b``. The detailed router finds
+  free tracks there and ends with no violation (run route-9). Over 27 layout trials the count
+  did not reach zero, and the outline is fixed since RTL freeze.
+
+The views have four weaknesses that the integrator should allow for.
+
+* The LEF obstruction reaches 0.63 um below the die's south edge, because the top's TopMetal1
+  VSS straps end there in the current layout.
+* Each level has one SPEF with nominal parasitics, which serves both corners, since the kit's
+  extraction rules hold a single model.
+* The Liberty models leave out path exceptions with ``-through`` or ``-to``, among them the
+  resets' bounds up to the partitions' pins. The models give each reset a release arc to its
+  clock (1.590 ns for ``rst_n`` at the slow corner), and a chip-level check of the reset arcs
+  may come out tight.
+* The mode SDCs source the sign-off command's helper ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``, which sets the port delays against the mean clock arrival at the
+  registers. A chip flow without that helper must supply the procedure or replace its three
+  calls.

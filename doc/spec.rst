@@ -658,6 +658,21 @@ pin instead of two. That is some 2,600 delay cells over the 17 macros, and the p
 reserve room for them. These figures are estimates until flat timing after the clock tree
 measures the lead and the hold-cell count at both corners.
 
+Partition views and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times each partition through its Liberty view, which holds the arcs at the
+partition's ports and nothing of its register-to-register paths, while flat timing reads both
+netlists with their parasitics. The two agree at the ports: ``make views-check`` finds the
+partition's and the top's models within 9 ps of flat timing at every port, at both corners. They
+part on the partition's own paths. The worst path of the whole chip is a recovery check inside a
+partition, from ``u_core_reset.stage2`` through the reset buffer tree to a register of the fit
+engine, with +0.117 ns at the slow corner, flat and in the partition's own sign-off alike. The
+partition's view carries it only as the clock's ``minimum_period`` (7.695 ns, which is 7.8125 -
+0.117), which the top's sign-off checks as a period, not as a path. The top's own worst path is
+therefore the one that its sign-off reports (+0.489 ns in run top-6, on the earlier rows), and
+the chip's worst slack is the smaller of the two, which flat timing gives.
+
 Power
 -----
 
