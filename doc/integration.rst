@@ -60,20 +60,22 @@ engines on four-pass fits back to back, over the window that the testbench print
 typical corner, 1.2 V and 25 C. The limits at that power are 1.0% for the top and 0.6% for a
 partition, which is 2% in all at 1.25 times the power (the specification, section Power).
 
-FIGURE marks a value that the sign-off run of the final layout fills in. The partition's power
-and its drop on the current layout come from the sign-off power and IR checks.
+The figures are from runs part-9 and top-8 (the closing sign-off of commit dc74034). The current
+per tap is the rail's current at 1.25 times the block's power, shared evenly over its six taps;
+the taps' own shares were not extracted. The drop at 1.25 times the power is 1.25 times the
+figure below, since static drop scales with current.
 
 .. table:: Power and static drop
 
    ================================================  ==============================  =======
    figure                                            value                           limit
    ================================================  ==============================  =======
-   block power over the workload window              FIGURE mW
-   current per tap at 1.25 times that power          FIGURE mA
-   static drop of the top, taps to partition pins    FIGURE %                        1.0%
+   block power over the workload window              214.52 mW
+   rail current at 1.25 times that power             223.5 mA
+   current per tap, six a rail, at 1.25 times        37.2 mA
+   static drop of the top, taps to partition pins    0.93% (VSS), 0.53% (VDD)        1.0%
    power of one partition over the window            51.21 mW
-   static drop of a partition                        FIGURE % (0.068% on the         0.6%
-                                                     current layout)
+   static drop of a partition                        0.068%                          0.6%
    ================================================  ==============================  =======
 
 Clocks
