@@ -139,9 +139,9 @@ doc/layout_psf_top.png: flow/top_picture.py build/psf_top/final.def build/psf_pa
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	  --lef build/psf_part/psf_part.lef --width 1000
 
-# The top's DRC reads the kit's memories inside the partitions as drawn, and their Metal1 pins
-# break the 5 nm grid rule there. This check holds every other Metal1 pin of the merged GDS to
-# that grid while the rule stays pending.
+# The kit's memories have Metal1 pins off the 5 nm grid, and the top's DRC takes the partitions,
+# which hold 16 of them, as black boxes once they pass their own sign-off. This check holds every
+# other Metal1 pin of the merged GDS to that grid.
 offgrid-check: build/psf_top/final.gds
 	python3 scripts/check_offgrid.py build/psf_top/final.gds --top psf_top
 

@@ -33,6 +33,8 @@ route-9     2b32c87   psf_part  detailed route  +0.293  0.00    +0.074  7       
 route-9     2b32c87   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,886
 route-10    8e5fc87   psf_part  detailed route  +0.293  0.00    +0.074  7         0    797,320
 route-10    8e5fc87   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,886
+route-11    9eece43   psf_top   detailed route  +0.514  0.00    +0.049  0 / 1     0    n/r
+route-12    dc74034   psf_top   detailed route  +0.507  0.00    +0.043  0         0    175,157
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -81,6 +83,16 @@ mut-6       9681e6e   psf_top   bench, mutants, coverage   26 of 30, control 20 
                                 only, pass
 mut-6       9681e6e   psf_part  bench, mutants, coverage   28 of 30 (one proof undecided), control 20
                                 only, pass                 of 20
+power-1     1a5dd76   psf_part  power and ir only, pass    51.21 mW over the sustained window, drop
+                                                           0.068%
+part-t1     1a5dd76   psf_part  stopped in drc             a trial in the working tree beside part-8;
+                                                           every check that ended passed
+part-8      7985381   psf_part  FAIL                       lock: the copy of the locked limits beside
+                                                           that checkout was an older one
+top-7       7985381   psf_top   stopped                    the route check found the top's one track of
+                                                           overflow (route-11)
+part-9      dc74034   psf_part  PASS                       nothing
+top-8       dc74034   psf_top   PASS                       nothing
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -95,6 +107,14 @@ command's ``--record``, and top-6 left it unchanged. mut-6 ran the bench, mutati
 coverage checks of both levels on the testbench with its ``backup`` run, beside top-6. drc-3,
 a top-level DRC run on the checkout of top-5, started to try the pending rule again, was
 stopped after a few minutes in favour of top-6, which tried it in full.
+
+route-11 and route-12 are the top's new rows (``2026-12-25-top-rows-and-power-window.rst``); the
+overflow column of route-11 gives the first route and the repairs. part-8 and top-7 are the
+first ``make signoff RECORD=1`` on a fresh checkout of 7985381, stopped once its route check had
+found route-11's overflow. part-9 and top-8 are the two runs of one ``make signoff RECORD=1`` on a
+fresh checkout of dc74034 (71 minutes), the closing run of the top's rows and the
+sustained power window; ``runs/signoff.csv`` holds their figures. CI (``.ci/run`` on a fresh
+clone with an empty home) passed on dc74034 in 13 minutes.
 
 Records
 -------
@@ -114,3 +134,6 @@ Records
 - ``2026-12-25-passage-placement-trials.rst``: placement and memory-stack trials against the
   partition's global-route overflow, the overflow as a listed miss with its own check, the
   top's mutants and the ``backup`` run, and the sign-off of both levels on commit 8e5fc87.
+- ``2026-12-25-top-rows-and-power-window.rst``: the locked limits' change, power over the
+  sustained workload, the top's rows sized to 62%, the ECO stage, the hand-off views and the
+  closing sign-off of both levels on commit dc74034.
