@@ -670,7 +670,7 @@ partition, from ``u_core_reset.stage2`` through the reset buffer tree to a regis
 engine, with +0.117 ns at the slow corner, flat and in the partition's own sign-off alike. The
 partition's view carries it only as the clock's ``minimum_period`` (7.695 ns, which is 7.8125 -
 0.117), which the top's sign-off checks as a period, not as a path. The top's own worst path is
-therefore the one that its sign-off reports (+0.489 ns in run top-6, on the earlier rows), and
+therefore the one that its sign-off reports (+0.508 ns in run top-8), and
 the chip's worst slack is the smaller of the two, which flat timing gives.
 
 Power

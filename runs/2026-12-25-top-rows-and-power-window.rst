@@ -150,3 +150,14 @@ The sign-off command's mutation checks kept their survivors (29 of 30 in the par
 30 at the top, control mutants 20 of 20 at both), and the committed hand-off views equalled the
 rebuilt ones (the top's ``rebuilt`` check, 5 of 5). Every own check passed, the views check
 among them.
+
+Release 1.0
+-----------
+
+The closing run's record, the short README and the pending list without the memories' row made
+commit 3f85541 the release candidate. CI passed on it (13 minutes). One ``make signoff`` without
+recording and ``make handoff`` on a fresh checkout with an empty ``build/`` (runs part-10 and
+top-9, 76 minutes) ended SIGNOFF PASS at both levels (30 and 32 checks), with the record check
+holding the partition's 26 and the top's 29 main figures to those of part-9 and top-8, the
+committed hand-off views equal to the rebuilt ones, and every own check passing. The release
+notes are ``doc/release.rst``.

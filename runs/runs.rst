@@ -93,6 +93,8 @@ top-7       7985381   psf_top   stopped                    the route check found
                                                            overflow (route-11)
 part-9      dc74034   psf_part  PASS                       nothing
 top-8       dc74034   psf_top   PASS                       nothing
+part-10     3f85541   psf_part  PASS                       nothing (release 1.0, record compared)
+top-9       3f85541   psf_top   PASS                       nothing (release 1.0, record compared)
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -114,7 +116,10 @@ first ``make signoff RECORD=1`` on a fresh checkout of 7985381, stopped once its
 found route-11's overflow. part-9 and top-8 are the two runs of one ``make signoff RECORD=1`` on a
 fresh checkout of dc74034 (71 minutes), the closing run of the top's rows and the
 sustained power window; ``runs/signoff.csv`` holds their figures. CI (``.ci/run`` on a fresh
-clone with an empty home) passed on dc74034 in 13 minutes.
+clone with an empty home) passed on dc74034 in 13 minutes. part-10 and top-9 are the release
+run of release 1.0: one ``make signoff`` without recording and ``make handoff`` on a fresh
+checkout of 3f85541 (76 minutes), whose record check held every main figure to those of part-9
+and top-8; CI passed on 3f85541 in 13 minutes.
 
 Records
 -------

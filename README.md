@@ -9,40 +9,44 @@ partitions (`psf_part`, `u_part0` to `u_part3`) under a shared top (`psf_top`), 
 
 ![Finished top level](doc/layout_psf_top.png)
 
-The finished top of commit dc74034: the four partitions, `u_rbuf` in the south strip, the top's
+The finished top of release 1.0 (layout of commit dc74034): the four partitions, `u_rbuf` in the south strip, the top's
 rows (blue) with its cells (green) and spare clusters (magenta), and the pins. The partition is
 in `doc/layout_psf_part.png`.
 
-**Status: signed off.** Both levels end SIGNOFF PASS in one `make signoff RECORD=1` on a fresh
-checkout of commit dc74034 (runs part-9 and top-8, 71 minutes), with every own check passing.
-One implementation target stands as a listed miss: the partition's global routing ends a few
-tracks over before the detailed router clears it (below). Release 1.0 is not yet made.
+**Status: signed off, release 1.0.** Release 1.0 is commit 3f85541 (tag `v1.0`), whose layout
+is that of commit dc74034. One `make signoff` without recording and `make handoff` on a fresh
+checkout of it ended SIGNOFF PASS at both levels (runs part-10 and top-9, 76 minutes), with the
+record check holding every main figure to the closing run's and every own check passing; CI
+passed on it. One implementation target stands as a listed miss: the partition's global routing
+ends a few tracks over before the detailed router clears it. The release notes are in
+`doc/release.rst`, the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-Sign-off figures are from runs part-9 and top-8, the two runs of one `make signoff RECORD=1` on
-a fresh checkout of commit dc74034; the own checks' figures come from the same `make signoff`.
+Sign-off figures are from runs part-10 and top-9, the release run on a fresh checkout of commit
+3f85541 (layout of dc74034), whose figures equal those recorded by the closing run (part-9 and
+top-8 on dc74034); the own checks' figures come from the same `make signoff`.
 Setup is at the slow corner (1.08 V, 125 C), hold at the fast corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode | 7.8125 ns (128 MHz) | +0.169 ns partition; +0.508 ns top on the partitions' views; +0.117 ns flat | part-9, top-8; flat timing |
-| hold, every mode | no violation | +0.056 ns partition; +0.035 ns top; +0.037 ns flat | part-9, top-8; flat timing |
+| setup, every mode | 7.8125 ns (128 MHz) | +0.169 ns partition; +0.508 ns top on the partitions' views; +0.117 ns flat | part-10, top-9; flat timing |
+| hold, every mode | no violation | +0.056 ns partition; +0.035 ns top; +0.037 ns flat | part-10, top-9; flat timing |
 | clk insertion / skew | at most 5.1 / 0.7 ns, flat | 2.881 / 0.505 ns slow, 1.384 / 0.377 ns fast | flat timing |
 | memory clock lead | 0.2 to 0.4 ns | 0.25 to 0.36 ns, all 17 memories | flat timing |
-| clean pulse / pileup pair | 46 / 184 cycles at L = 4 | 46.00 / 184.00 cycles | part-9 |
-| cells | about 28,000 a partition, 16,000 top | 32,850 a partition, 5,646 top | part-9, top-8 |
+| clean pulse / pileup pair | 46 / 184 cycles at L = 4 | 46.00 / 184.00 cycles | part-10 |
+| cells | about 28,000 a partition, 16,000 top | 32,850 a partition, 5,646 top | part-10, top-9 |
 | starting utilization | 64% partition, 62% top | 64.1% partition; 61.9% of the top's rows and `u_rbuf` | floorplan check |
-| outline | twice as wide as tall | 4,221.60 x 2,109.24 um (2.001) | top-8 goals |
-| power, sustained workload | | 51.21 mW a partition, 214.52 mW whole block | part-9, top-8 |
-| static IR drop at that power | 0.6% partition, 1.0% top | 0.068% partition, 0.93% (VSS), 0.53% (VDD) top | part-9, top-8 |
+| outline | twice as wide as tall | 4,221.60 x 2,109.24 um (2.001) | top-9 goals |
+| power, sustained workload | | 51.21 mW a partition, 214.52 mW whole block | part-10, top-9 |
+| static IR drop at that power | 0.6% partition, 1.0% top | 0.068% partition, 0.93% (VSS), 0.53% (VDD) top | part-10, top-9 |
 | scan chains | at most 600 flops | 536 partition, 442 top; 60 chains shift as traced | scan shift check |
 | spare cells | at least 1%, within 150 um | 1.21%, 131 um partition; 7.08%, 140 um top | floorplan check |
 | global-route overflow | none | partition 6 / 7 tracks (listed miss); top none | route check |
-| DRC, LVS, routing, antennas | clean | clean at both levels, every deck of the kit and the six extra rule decks | part-9, top-8 |
-| Activ density | at least 35% | 37.05% of the die (GatPoly 19.88%, metals 37.9 to 53.8%) | top-8 density deck |
+| DRC, LVS, routing, antennas | clean | clean at both levels, every deck of the kit and the six extra rule decks | part-10, top-9 |
+| Activ density | at least 35% | 37.05% of the die (GatPoly 19.88%, metals 37.9 to 53.8%) | top-9 density deck |
 | hand-off models | within 25 ps of the layout | worst 9 ps, both levels, both corners | views check |
-| mutants, coverage | the limits' bars | mutants 29 of 30 partition, 26 of 30 top, control 20 of 20 at both; lines 99.6%, branches 99.5% and 99.3% | part-9, top-8 |
+| mutants, coverage | the limits' bars | mutants 29 of 30 partition, 26 of 30 top, control 20 of 20 at both; lines 99.6%, branches 99.5% and 99.3% | part-10, top-9 |
 
 Every run is in `runs/runs.rst`, with a record of what each decided; short excerpts of the
 sign-off reports are in `runs/signoff/`.
@@ -68,8 +72,6 @@ Open:
   models leave out the reset bounds that the constraints set with `-to`.
 - The top's static drop uses 0.93% of its 1.0% share, and its hold slack is +0.035 ns at the
   fast corner: both met, with little margin.
-- Release 1.0 (a sign-off run without recording, and `make handoff`, on a fresh checkout of
-  the release candidate) has not been made.
 
 ## Using the repository
 
