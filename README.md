@@ -13,7 +13,7 @@ The finished top of release 1.0 (layout of commit dc74034): the four partitions,
 rows (blue) with its cells (green) and spare clusters (magenta), and the pins. The partition is
 in `doc/layout_psf_part.png`.
 
-**Status: signed off, release 1.0.** Release 1.0 is commit 3f85541 (tag `v1.0`), whose layout
+**Status: signed off, release 1.0.** Release 1.0 is commit 3f85541, whose layout
 is that of commit dc74034. One `make signoff` without recording and `make handoff` on a fresh
 checkout of it ended SIGNOFF PASS at both levels (runs part-10 and top-9, 76 minutes), with the
 record check holding every main figure to the closing run's and every own check passing; CI
