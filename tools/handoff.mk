@@ -1,5 +1,6 @@
-# Hand-off views of psf_top for chip integration, and the check of its timing
-# models against the routed layout. Included from the Makefile after pnr.mk.
+# Hand-off views of psf_top for chip integration, the check of its timing
+# models against the routed layout, and a clean-session read of its SDCs.
+# Included from the Makefile after pnr.mk.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
@@ -8,11 +9,12 @@ TOP_ABSTRACT_SDC := $(TOP_DIR)/abstract/psf_top_func.sdc
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/psf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/psf_top_$(corner).lib)
 HANDOFF_MAPS := $(HANDOFF_DIR)/psf_top_spares.csv $(HANDOFF_DIR)/psf_top_pins.csv
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/psf_top_$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_MAPS) $(HANDOFF_DIR)/psf_top.gds \
   $(HANDOFF_DIR)/psf_top.v $(HANDOFF_DIR)/psf_part.v $(HANDOFF_DIR)/psf_top.spef $(HANDOFF_DIR)/psf_part.spef \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/psf_top_$(mode).sdc)
+  $(HANDOFF_SDCS)
 
-.PHONY: handoff views-check
+.PHONY: handoff views-check handoff-read-check
 handoff: $(HANDOFF_FILES)
 
 # The top's models, like the partition's, come from constraints without
@@ -56,11 +58,42 @@ $(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each mode as one file, with the shared top constraints written in place.
-$(HANDOFF_DIR)/psf_top_%.sdc: constraints/psf_top_%.sdc constraints/psf_top.sdc
+# Each mode as one file per corner, with the shared top constraints written in
+# and the port delays as numbers measured on the flat routed top, so that no
+# file of this machine is sourced. One session a corner writes every mode.
+# The mode files without a corner, from earlier hand-offs, sourced the
+# sign-off helper and are removed.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/psf_top_$(mode)_%.sdc): flow/handoff_sdc.tcl \
+  $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.spef $(wildcard constraints/psf_top*.sdc)
 	@mkdir -p $(@D)
-	{ echo "# generated-by: make handoff from $< and constraints/psf_top.sdc"; \
-	  awk '/^source .*psf_top\.sdc\]/ { while ((getline line < "constraints/psf_top.sdc") > 0) print line; next } { print }' $<; } > $@
+	env DESIGN_NAME=psf_top RESULTS_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) CORNER=$* \
+	  MODES="$(HANDOFF_MODES)" PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+	  PART_SPEF=$(PART_DIR)/final.spef TOP_SPEF=$(TOP_DIR)/final.spef SDC_DIR=$(HANDOFF_DIR) \
+	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(TOP_DIR)/handoff_sdc_$*.log flow/handoff_sdc.tcl
+	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/psf_top_$(mode).sdc)
+
+# Each hand-off SDC read in a clean session from the hand-off files and the
+# kit's views alone. Any error fails, and so does any warning but one: the
+# resets' bounds up to the partitions' pins end at hierarchical pins in the
+# flat netlist (STA-3440), as they do in the flat timing.
+HANDOFF_READ_DIR := $(BUILD)/handoff_read
+HANDOFF_READS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ_DIR)/psf_top_$(mode)_$(corner).txt))
+
+handoff-read-check: $(HANDOFF_READS)
+	cat $^
+
+$(HANDOFF_READ_DIR)/psf_top_%.txt: flow/handoff_read.tcl $(HANDOFF_DIR)/psf_top_%.sdc $(HANDOFF_DIR)/psf_top.v $(HANDOFF_DIR)/psf_part.v \
+  $(HANDOFF_DIR)/psf_top.spef $(HANDOFF_DIR)/psf_part.spef
+	@mkdir -p $(@D)
+	env DESIGN_NAME=psf_top RESULTS_DIR=$(HANDOFF_READ_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) \
+	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/psf_top_$*.sdc READ_REPORT=$@.part \
+	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(@:.txt=.log) flow/handoff_read.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(@:.txt=.log); exit 1; }
+	if grep -E 'ERROR|Error|WARNING' $(@:.txt=.log) | grep -vE "STA-3440\\] .* no path can end at 'u_part[0-3]/(ring_)?rst_n'"; then \
+	  echo "$(HANDOFF_DIR)/psf_top_$*.sdc: the clean session reports the lines above"; exit 1; \
+	fi
+	mv $@.part $@
 
 $(HANDOFF_MAPS) &: scripts/handoff_maps.py $(TOP_DIR)/final.def $(PART_DIR)/final.def
 	@mkdir -p $(HANDOFF_DIR)
