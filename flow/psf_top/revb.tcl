@@ -1,0 +1,63 @@
+# Revision B of the top, a metal-only change of the 1.0 layout: the change
+# list takes a spare cluster into the ID read path, and the TopMetal1 supply
+# straps that the grid drew past the die's edge are cut back to it.
+# Finishing follows as for 1.0, from the eco.odb written here.
+source [file dirname [info script]]/../common.tcl
+source $flow_dir/stages.tcl
+source $flow_dir/eco_apply.tcl
+source $flow_dir/psf_top/setup.tcl
+
+set ::clock_tree_built 1
+read_corner_views $repair_corners
+read_db $::env(BASE_RESULTS_DIR)/eco.odb
+read_sdc $::env(SDC_FILE)
+set_wire_parasitics
+set_signal_layers
+set_layer_adjustments
+
+set report [list [run_change_list $::env(ECO_CHANGES)]]
+
+# supply straps inside the die
+# The straps of the bottom rows start at the rows' rails, 0.63 um below the
+# die, so each such shape is drawn again clipped to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set trimmed 0
+set vias 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        # The TopMetal1 pads of the stacks on the bottom rail, 1.26 um tall,
+        # reach 0.63 um below the die. Those stacks go, since each strap pair
+        # has a stack on every other rail that it crosses.
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && $via ne "" && [[$via getTopLayer] getName] eq "TopMetal1" && [$box yMin] < [$die yMin]} {
+          odb::dbSBox_destroy $box
+          incr vias
+        }
+        continue
+      }
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+      incr trimmed
+      lappend report [format "%s %s strap at x %.2f um cut back to the die" [$net getName] [$layer getName] [expr {$x1 / 1000.0}]]
+    }
+  }
+}
+lappend report "$trimmed supply shapes cut back to the die, $vias TopMetal1 via stacks below its edge removed"
+save_stage eco
+
+set file [open $results/eco.rpt w]
+puts $file [join $report \n]
+close $file
+puts [join $report \n]
