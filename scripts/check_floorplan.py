@@ -368,8 +368,10 @@ def next_scan_load(design, net, scan_flops):
 
 
 def check_chains(report, level, design):
+    # A spare flop that a metal-only change has taken into use is held to the chains too.
     scan_flops = {name for name, entry in design.components.items()
-                  if entry["master"].startswith("sg13g2_sdfrbp") and not name.startswith("spare_")}
+                  if entry["master"].startswith("sg13g2_sdfrbp")
+                  and (not name.startswith("spare_") or spare_used(design, name))}
     chains = []
     members = set()
     problems = []
@@ -414,19 +416,31 @@ def check_chains(report, level, design):
                 + (f", such as {sorted(loose)[0]} left out" if loose else ""))
 
 
+def spare_used(design, name):
+    """A spare cell drives a net once a metal-only change has used it."""
+    return any(design.net_of.get((name, pin)) for pin in ("X", "Y", "Q", "Q_N"))
+
+
 def check_spares(report, level, design, sizes, boxes):
+    # Only spare cells that no change has used count, with the ties of their clusters.
     clusters = {}
+    used = 0
     for name, entry in design.components.items():
         match = re.match(r"spare_(\d+)_", name)
         if match and entry["status"]:
+            if spare_used(design, name) and not name.endswith("_tie"):
+                used += 1
+                continue
             box = design.box(name, sizes)
             clusters.setdefault(match.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    clusters = {index: v for index, v in clusters.items() if len(v) > 1}
     cells = sum(len(v) for v in clusters.values()) - len(clusters)
     # Filler, decap and diodes are physical cells, not instances of the logic.
     logic = [name for name, entry in design.components.items() if not PHYSICAL_ONLY.search(entry["master"])]
     share = 100.0 * cells / max(len(logic), 1)
     report.item(share >= SPARE_SHARE, "spare share",
-                f"{len(clusters)} clusters, {cells} cells, {share:.2f}% of {len(logic)} logic instances")
+                f"{len(clusters)} clusters, {cells} free cells, {share:.2f}% of {len(logic)} logic instances"
+                + (f" ({used} spare cells in use)" if used else ""))
     if not clusters:
         return
     centres = [(sum(x for x, _ in v) / len(v), sum(y for _, y in v) / len(v)) for v in clusters.values()]

@@ -411,6 +411,8 @@ def scan_neighbour(plan, point, clock):
         source = netlist.driver.get(pins.get("SCD", ""))
         if source is None or not netlist.cells[source[0]].startswith("sg13g2_sdfrbp"):
             continue
+        if not ungated(netlist, pins["CLK"], clock):
+            continue
         reach = distance(plan.layout.at(name), point)
         if best is None or reach < best[0]:
             best = (reach, name)
@@ -419,10 +421,23 @@ def scan_neighbour(plan, point, clock):
     return best[1]
 
 
+def ungated(netlist, net, clock):
+    """The clock net reaches the clock port through buffers alone, with no clock gate."""
+    for _ in range(64):
+        if net == clock:
+            return True
+        source = netlist.driver.get(net)
+        if source is None or not re.match(r"sg13g2_buf_", netlist.cells[source[0]]):
+            return False
+        net = netlist.pins[source[0]]["A"]
+    return False
+
+
 def connect_scan(plan, flop, link):
     """Stitch flop into a chain just ahead of link, on link's clock leaf and scan enable."""
     pins = plan.netlist.pins[link]
-    plan.say(f"# into the scan chain ahead of {link}, on its clock leaf")
+    plan.say(f"# into the scan chain ahead of {link}, on its clock leaf, which reaches the clock port through")
+    plan.say(f"# buffers alone")
     plan.expect(pins["CLK"], f"clock leaf of {link}")
     plan.expect(pins["SCE"], f"scan enable of {link}")
     plan.expect(pins["SCD"], f"scan data into {link}")

@@ -75,12 +75,18 @@ def place_box(box, origin, orient, size):
     return origin[0] + min(xs), origin[1] + min(ys), origin[0] + max(xs), origin[1] + max(ys)
 
 
-def spare_rows(top, part, part_size, sizes, dbu_top, dbu_part):
+def driving(nets):
+    """Instances that drive a net: a spare cell does once a metal-only change uses it."""
+    return {inst for members in nets.values() for inst, pin in members if pin in ("X", "Y", "Q", "Q_N")}
+
+
+def spare_rows(top, part, part_size, sizes, dbu_top, dbu_part, used_top, used_part):
     rows = []
     for name, (master, x, y, _) in sorted(top.items()):
         match = SPARE.match(name)
         if match:
-            rows.append([match.group(1), name, master, f"{x / dbu_top:.3f}", f"{y / dbu_top:.3f}", "top", ""])
+            rows.append([match.group(1), name, master, f"{x / dbu_top:.3f}", f"{y / dbu_top:.3f}", "top", "",
+                         "yes" if name in used_top else "no"])
     partitions = sorted(name for name, (master, *_) in top.items() if master == "psf_part")
     if not partitions:
         raise DefError("no partition instance in the top")
@@ -96,7 +102,7 @@ def spare_rows(top, part, part_size, sizes, dbu_top, dbu_part):
             box = (x / dbu_part, y / dbu_part, x / dbu_part + width, y / dbu_part + height)
             x1, y1, _, _ = place_box(box, (px / dbu_top, py / dbu_top), orient, part_size)
             rows.append([f"{instance}/{match.group(1)}", f"{instance}/{name}", master, f"{x1:.3f}", f"{y1:.3f}",
-                         "partition", instance])
+                         "partition", instance, "yes" if name in used_part else "no"])
     return rows
 
 
@@ -174,9 +180,10 @@ def main():
         placed = components(top["COMPONENTS"], args.top)
         part_placed = components(part["COMPONENTS"], args.part)
         part_size = ((part_die[2] - part_die[0]) / dbu_part, (part_die[3] - part_die[1]) / dbu_part)
-        spares = spare_rows(placed, part_placed, part_size, cell_sizes(args.lef), dbu_top, dbu_part)
-
         nets = net_pins(top["NETS"])
+        spares = spare_rows(placed, part_placed, part_size, cell_sizes(args.lef), dbu_top, dbu_part,
+                            driving(nets), driving(net_pins(part["NETS"])))
+
         pin_rows = []
         for name, direction, layer, (x, y) in pins(top["PINS"]):
             interface = next((label.format(*match.groups()) for pattern, label in INTERFACES
@@ -196,7 +203,7 @@ def main():
     with args.spares.open("w", newline="") as file:
         file.write(generator + "\n")
         writer = csv.writer(file, lineterminator="\n")
-        writer.writerow(["cluster", "instance", "master", "x_um", "y_um", "level", "partition"])
+        writer.writerow(["cluster", "instance", "master", "x_um", "y_um", "level", "partition", "used"])
         writer.writerows(spares)
     with args.pins.open("w", newline="") as file:
         file.write(generator + "\n")
@@ -204,7 +211,8 @@ def main():
         writer.writerow(["pin", "direction", "interface", "layer", "x_um", "y_um", "edge", "partition"])
         writer.writerows(pin_rows)
     clusters = len({row[0] for row in spares})
-    print(f"handoff_maps: {len(spares)} spare cells in {clusters} clusters, {len(pin_rows)} pin shapes")
+    used = sum(row[-1] == "yes" for row in spares)
+    print(f"handoff_maps: {len(spares)} spare cells in {clusters} clusters, {used} of them used, {len(pin_rows)} pin shapes")
     return 0
 
 

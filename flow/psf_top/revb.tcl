@@ -23,18 +23,18 @@ set report [list [run_change_list $::env(ECO_CHANGES)]]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set trimmed 0
-set vias 0
+set moved {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         # The TopMetal1 pads of the stacks on the bottom rail, 1.26 um tall,
-        # reach 0.63 um below the die. Those stacks go, since each strap pair
-        # has a stack on every other rail that it crosses.
+        # also reach 0.63 um below the die. Each such via goes up by half its
+        # height, onto a Metal5 patch from the rail's stack below it.
         set via [$box getBlockVia]
         if {$via ne "NULL" && $via ne "" && [[$via getTopLayer] getName] eq "TopMetal1" && [$box yMin] < [$die yMin]} {
+          lappend moved [list $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] - [$box yMin]}]]
           odb::dbSBox_destroy $box
-          incr vias
         }
         continue
       }
@@ -50,11 +50,18 @@ foreach net [$block getNets] {
       odb::dbSBox_destroy $box
       odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
       incr trimmed
-      lappend report [format "%s %s strap at x %.2f um cut back to the die" [$net getName] [$layer getName] [expr {$x1 / 1000.0}]]
+      lappend report [format "%s %s shape at x %.2f um cut back to the die" [$net getName] [$layer getName] [expr {$x1 / 1000.0}]]
     }
   }
 }
-lappend report "$trimmed supply shapes cut back to the die, $vias TopMetal1 via stacks below its edge removed"
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach item $moved {
+  lassign $item swire via x height
+  set y [expr {[$die yMin] + $height / 2}]
+  odb::dbSBox_create $swire $via $x $y STRIPE
+  odb::dbSBox_create $swire $metal5 [expr {$x - 1990}] [$die yMin] [expr {$x + 1990}] [expr {$y + 310}] DRCFILL
+}
+lappend report "$trimmed supply shapes cut back to the die, [llength $moved] TopMetal1 vias on the bottom rail moved up into it"
 save_stage eco
 
 set file [open $results/eco.rpt w]
