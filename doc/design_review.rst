@@ -6,7 +6,10 @@ started, by working concrete cases through it. Each fault found is listed below 
 which the specification carries, and the test or run that covers it. Cases C1 to C5 come from a
 second review of the interface and floorplan details added after the first. Cases T1 to T6 come
 from a review of the top's row layout, worked from the requirements and the new floorplan section
-alone before the layout was judged, with the figures the layout then gave.
+alone before the layout was judged, with the figures the layout then gave. Cases B1 to B7 come
+from a review of revision B, worked from the requirements, the revision B section of the
+specification with its interface rows, and the plan of the metal-only change (spare cells, change
+lists, routed lengths, the register's clock, reset and scan) before the layout was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +170,56 @@ alone before the layout was judged, with the figures the layout then gave.
      - The specification now gives the floorplan's figures (116 clusters and 696 cells at the
        top, a gap of 39.24 um).
      - floorplan check
+   * - B1
+     - The longest net of the partition's change runs 900 um into a buffer's gate, and a metal-only
+       change cannot add an antenna diode.
+     - risk
+     - The ECO stage checks antennas after its detailed route and the ECO route check fails on
+       any violation. None was found, since the router's layer changes break the long runs.
+     - ECO route check (antennas 0); sign-off antenna check of ``psf_part-revb``
+   * - B2
+     - The path from ``out_ready`` through three spare buffers to the new register might not
+       keep its trial margin of +0.610 ns under the sign-off derates, and the plan gave no slew
+       for the 900 um stretch. The plan also gave the route as 1.3 mm where its four nets add up
+       to 1.5 mm.
+     - risk
+     - The trial figure is already with the sign-off constraints (5% derates, 0.23 ns
+       uncertainty) on the filled, extracted layout. The stretch's driver sees 0.147 pF and a
+       slew of 0.93 ns, inside the kit's limits. The integration notes give 1.5 mm.
+     - sign-off timing and electrical checks of ``psf_part-revb``
+   * - B3
+     - The register's reset and clock nets were chosen by distance, so a reset that also fires
+       in self-test, or a gated leaf, could clear the flag or miss a result.
+     - risk
+     - The reset net is one that the planner finds equal, by simulating the netlist, to the
+       reset of ``ctrl_enable``, and its loads include ``u_cfg.tpl_req_a``. The planner now takes
+       only a leaf that reaches the clock port through buffers alone (``clknet_leaf_370_clk``
+       does).
+     - ``make eco-plan``; equivalence of ``psf_part-revb`` (the register's reset is compared)
+   * - B4
+     - The top's change cuts TopMetal1 shapes that have nothing to do with the new ID.
+     - note
+     - No change: the block owner asked for the cut in the same revision, since it is a
+       metal-only change too. The top's drop, DRC and LEF are judged again.
+     - sign-off IR, DRC and rebuilt views of ``psf_top-revb``
+   * - B5
+     - The read-visibility row seemed to stop short of its outcome.
+     - note
+     - No change: the row is complete in the interface specification. The review's copy had cut
+       it.
+     - testbench run ``unresolved``
+   * - B6
+     - The new register has another name than the RTL's, and the plan named no equivalence run,
+       scan shift of the 537-flop chain, or new figures for the spare targets and map.
+     - risk
+     - The revision B sign-off proves the patched layout's netlist against the synthesized
+       revision B netlist and against its RTL. The scan shift simulation runs on revision B's
+       netlists, the floorplan check counts only unused spares, and the spare map marks the used
+       ones.
+     - equivalence and rtl checks of ``psf_part-revb``; scan shift check; floorplan check
+   * - B7
+     - The path from the ID read select through 348 um of net to the top's read data registers
+       had no figure.
+     - risk
+     - The top's sign-off times it with the rest.
+     - sign-off timing of ``psf_top-revb``

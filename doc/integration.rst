@@ -294,17 +294,85 @@ in the block's coordinates), ``level`` (``top`` or ``partition``) and ``partitio
 a buffer, a 2-input mux and a scan flop, with their inputs tied low, and every point of each
 level's rows is within 150 um of one.
 
-A metal-only change is made in the ECO stage of the level that holds the spares (``make eco``),
-which runs between routing and finishing. The change is written into the stage in place of its
-repairs. The stage opens an incremental global route (``global_route -start_incremental``),
-the spare cells' pins are reconnected in the database to the nets of the change, and the wires
-of every touched net are destroyed. ``global_route -end_incremental`` and ``detailed_route``
-then route those nets again, and the stage saves its eco database. Finishing and the GDS are
-rerun from it (``make gds``), and then ``make handoff``. No cell moves, so only metal and via
-layers change. A change inside the partition changes all four instances, since they share one
-layout. On the current layout the top's ECO stage finds nothing failing at either corner (worst
-setup slack +0.507 ns slow, worst hold slack +0.043 ns fast), so its eco database is the routed
-layout.
+Revision B
+----------
+
+Revision B adds the partition's ``STATUS[9]`` UNRESOLVED bit, set by a result with flags[1] = 1
+and cleared by a CTRL write with bit 1 set, and the top's ID reads 0x0000_0000_5053_4602 (the
+interface specification gives both). It is a metal-only change of release 1.0. Every cell,
+the fill of the base layers and the TopMetal2 fill stay where 1.0 put them, and spare cells take
+the new logic. The masks that differ from 1.0 are Metal1 to Metal5 and Via1 to Via4 at both
+levels, and TopMetal1 and TopVia1 at the top, where the VSS shapes that reached past the die's
+south edge were cut back to it and the TopVia1 vias of the bottom rail moved up into the die.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The RTL, model and testbench of revision B are the patch ``eco/revb.patch``. ``make`` copies the
+committed tree to ``build/revb`` and applies the patch there (``scripts/revb_tree.py``), and
+revision B's synthesis, layout and checks run in that copy. Release 1.0 is still built in
+``build/`` from the unpatched tree, so its database is the one that was signed off.
+
+Each level's change is a change list, ``eco/psf_part_revb.eco`` and ``eco/psf_top_revb.eco``.
+``scripts/eco_plan.py`` writes them from the 1.0 netlist and DEF of the level. It finds the 1.0
+nets that carry the signals the change needs by simulating the netlist's logic against their
+functions (for example, the net that is high exactly when a REG_READ of STATUS is served), and
+takes the free spare cells nearest to where they are needed. ``make eco-plan`` writes the lists
+again from the rebuilt 1.0 layouts and fails if they differ from the committed ones.
+
+The ECO stage of revision B (``flow/psf_part/revb.tcl``, ``flow/psf_top/revb.tcl`` with
+``flow/eco_apply.tcl``) starts from the 1.0 eco database of the level. It checks every
+``expect`` and ``cell`` line of the list before it changes anything, so a list made for another
+layout stops the stage. It then opens an incremental global route, moves the listed pins to
+their nets, destroys the wires of every net whose pins changed (the spare clusters' tie nets
+among them), and routes those nets again with ``global_route -end_incremental`` and
+``detailed_route``. Finishing is the 1.0 stage (filler cells, metal fill, extraction), so fill
+is made again only where the new wires went. The partition's views are written from revision
+B's layout, and the top's ECO reads them.
+
+The sign-off configuration of each level has a variant for revision B (``psf_part-revb``,
+``psf_top-revb``) with the same limits, whose ``[frozen]`` table holds the finished layout to
+the 1.0 one: the same cells in the same places, the same pins, outline and clock tree (apart
+from the one new register's clock pin), and changes only on the listed layers.
+
+Partition
+~~~~~~~~~
+
+Thirteen spare cells in six clusters hold the new logic. A taken result with flags[1] = 1 is
+formed beside the result port, from the 1.0 nets that drive ``out_valid`` and ``out_data[63]``
+to their output buffers and from the buffered ``out_ready``. It travels 1.5 mm of wire to the
+register through three spare buffers. The route from the buffer at y = 227 um to the one at y = 533 um
+goes round the congested passage east of ``u_tpl_b`` and is the longest net of the change.
+
+==================  ========  ==============================================================
+spare cell          cluster   function
+==================  ========  ==============================================================
+mux2                36        out_valid and out_ready (the mux selects out_ready or the tie)
+nand2, inv          36        that and flags[1]: an unresolved result is taken
+buf                 37,39,28  repeaters toward the register
+sdfrbp              29        STATUS[9]
+nand2               29        CTRL written with bit 1 set, inverted
+mux2                29        STATUS[9] kept unless cleared
+nor2, inv           29        next state: set, or kept
+buf                 17        command data bit 1 from the ring node, 350 um west
+mux2                28        read data bit 9 is STATUS[9] on a read of STATUS
+==================  ========  ==============================================================
+
+The register takes its clock from ``clknet_leaf_370_clk``, the leaf of its scan neighbour
+``u_loader.back_busy`` 1.5 um away, which reaches the clock port through buffers alone. Its reset
+is a net that the planner finds equal, by simulating the netlist, to the reset of
+``ctrl_enable``, the buffered core reset of the configuration unit. It is stitched into the scan chain ahead of ``u_loader.back_busy``: its scan input takes
+the net that fed that flop, and its output feeds that flop's scan input. The new read data mux
+takes the 1.0 next-state net of ``cmd_rdata[9]``, which is 0 whenever STATUS is read.
+
+Top
+~~~
+
+Cluster 8 at (1,620, 95) um, beside the read data registers of the top's ring node, holds the
+change. Its mux, with the
+cluster's tie-low on the other input, forces read data bit 0 low while ID is read, and its NOR2
+and inverter force bit 1 high. The select is the 1.0 net that is high exactly when a REG_READ
+of ID is taken.
 
 Hand-off views
 --------------

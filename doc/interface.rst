@@ -291,9 +291,11 @@ Partition registers (nodes 1 to 4)
 =================  ==========  ====  =====================  ==========================================
 address            name        type  reset                  contents
 =================  ==========  ====  =====================  ==========================================
-0x000              CTRL        rw    0                      bit 0 ENABLE, the engine may start windows
+0x000              CTRL        rw    0                      bit 0 ENABLE, the engine may start windows,
+                                                            bit 1 CLEAR_UNRESOLVED (revision B only)
 0x001              STATUS      ro                           [7:0] windows in ``u_wbuf`` (0 to 128),
-                                                            [8] engine busy
+                                                            [8] engine busy, [9] UNRESOLVED
+                                                            (revision B only)
 0x010 + p          THRESH[p]   rw    0xFFFFFFFF             [31:0] residual-energy threshold, unsigned
 0x020 + p          SWITCH[p]   rw    0x7FFF                 [15:0] shape switch level, signed
 other                          ro                           reads 0, writes ignored
@@ -301,6 +303,25 @@ other                          ro                           reads 0, writes igno
 
 Bits above a register's width read 0 and are ignored on writes. The registers are in the
 ``clk`` domain and return to their reset values on ``rst_n``.
+
+Revision B adds the two bits below. In release 1.0 both read 0 and a write of CTRL bit 1 is
+ignored.
+
+========  ===  ================  ===============================================================
+register  bit  name              function (revision B only)
+========  ===  ================  ===============================================================
+CTRL      1    CLEAR_UNRESOLVED  a REG_WRITE of CTRL with this bit set clears UNRESOLVED. It
+                                 reads 0, and bit 0 is written with every CTRL write as before.
+STATUS    9    UNRESOLVED        set when the partition sends a result with flags[1] = 1 (a
+                                 transfer at its out port with ``out_data[63]`` high), held
+                                 through later results, cleared by CLEAR_UNRESOLVED and by
+                                 ``rst_n``, reset value 0
+========  ===  ================  ===============================================================
+
+A host that polls the partitions learns from UNRESOLVED that a pileup was left unresolved since
+its last clear, without scanning the result stream. Every CTRL write also writes ENABLE, so the
+bit is cleared with the engine running by writing 0x3, while 0x2 clears it and stops the engine.
+``ring_rst_n`` leaves it unchanged.
 
 Partition memory (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,11 +343,18 @@ Top registers (node 0)
 =======  ============  ====  ======================================================
 address  name          type  contents
 =======  ============  ====  ======================================================
-0x000    ID            ro    0x0000_0000_5053_4601
+0x000    ID            ro    identification, its low byte the revision (see below)
 0x001    RESULT_LEVEL  ro    words in the ``u_rbuf`` FIFO, the holding register and
                              the prefetch FIFO (0 to 517)
 other                  ro    reads 0, writes ignored
 =======  ============  ====  ======================================================
+
+===========  =====================
+revision     ID reads
+===========  =====================
+1.0          0x0000_0000_5053_4601
+B            0x0000_0000_5053_4602
+===========  =====================
 
 The top has no configuration memory. A MEM_READ to node 0 is accepted and collects 0, and a
 MEM_WRITE is accepted and ignored.
@@ -415,4 +443,14 @@ uncollected
 frame or handshake cut by ``ring_rst_n``      the frame is lost and does not return on ``ring_out``. A
                                               write whose request was already raised is made once or
                                               not at all.
+CLEAR_UNRESOLVED and a result with            the set wins and UNRESOLVED ends 1, so no unresolved
+flags[1] = 1 on the same ``clk`` edge         result goes unreported. A result sent one edge earlier is
+(revision B only)                             cleared by the write.
+REG_READ of STATUS and a result with          edge 0 is the first ``clk`` edge at which the partition's
+flags[1] = 1 (revision B only)                synchronizer samples the node's raised request. The core
+                                              starts the access on edge 2 and latches the read data on
+                                              edge 3, which is also the edge on which a REG_WRITE of
+                                              CTRL takes effect. The read returns UNRESOLVED = 1 for a
+                                              result sent at the out port on edge 2 or earlier. A
+                                              result sent on edge 3 or later is seen by the next read.
 ============================================  ============================================================

@@ -754,3 +754,53 @@ result word, with functions that pack and unpack window beats and result words. 
 ``--selftest`` option runs hand-worked cases, including the examples above. ``model/gen_cases.py``
 writes the testbench's vectors into ``tests/cases`` from fixed seeds, and its ``--check`` option
 confirms that the committed vectors match it.
+
+Revision B
+----------
+
+Revision B gives each partition a sticky flag for unresolved pileups. A result with flags[1] = 1
+means that the residual after pass 4 is still above the pad's threshold. In release 1.0 the host
+can find such results only by scanning the result stream. In revision B it reads STATUS[9]
+UNRESOLVED instead, which tells it whether one has been sent since its last clear, and clears
+it with CTRL bit 1 (interface specification, section Partition registers). The top's ID reads
+0x0000_0000_5053_4602, so that software can tell the revisions apart.
+
+The change is one flop, ``status_unresolved`` in ``psf_cfg``, on ``clk`` and reset low by the
+partition's synchronized ``rst_n`` like ``ctrl_enable``. It drives bit 9 of the read data of
+STATUS. Its next state is taken from the first row that applies.
+
+=============================================  ==========
+condition                                      next state
+=============================================  ==========
+``result_unresolved``                          1
+REG_WRITE of CTRL with ``cmd_wdata[1]`` set    0
+otherwise                                      held
+=============================================  ==========
+
+The set strobe is formed in ``psf_part`` as ``result_unresolved = out_valid & out_ready &
+out_data[63]``, at the out port, so a result counts in the cycle that the merger takes it. A
+result that MBIST or ``rst_n`` drops before it leaves the output FIFO never sets the flag. The
+set has priority because a clear can arrive in the same cycle as a new unresolved result, and
+that result would otherwise go unreported. The interface specification, section Requests that
+meet, gives that case and the cycle from which a STATUS read sees the flag.
+
+Revision B is made as a metal-only change of release 1.0. The new flop and its gates are taken
+from the spare cells that 1.0 placed in each partition, and the ID bits of the top are changed
+the same way, so every base layer stays as it was signed off. The RTL, model and testbench of
+revision B are kept as the patch ``eco/revb.patch`` on top of the release 1.0 tree.
+
+The testbench run ``unresolved`` (``+test=unresolved``) checks the flag on windows of pad 3. It
+stays 0 after clean pulses and resolved pairs, sets in the partition that sends an unresolved
+result and in no other, and holds through later results. A CTRL write with bit 1 = 0 leaves it,
+CTRL reads bit 1 as 0, and ENABLE still holds the engine. ``ring_rst_n`` leaves it, and
+``rst_n`` alone clears it in mid-traffic. The bench sees only the block's ports, so it places the
+same-cycle case as follows. Ring frames go out at a fixed phase of ``ring_clk`` against ``clk``,
+which makes the core act on them a fixed number of cycles after the send, and the time at which
+the window's last beat is offered sets the result's edge to the cycle. A search over that time
+finds the last result that a STATUS read still returns, which is the one sent on the edge before
+the read latches its data. A write sent the same way takes effect on that latching edge, so the
+next result falls on the clear's own edge and must leave the flag at 1, while the one before must
+leave it at 0. The ``clean``, ``workload`` and ``mixed`` runs also read the flag of every
+partition at their end, the ``burst``, ``ring`` and ``backup`` runs read it as 0, and the ``ring``
+run reads the new ID. The reference model gives the flag after a sequence of results and clears
+(``unresolved_after`` in ``model/psf_model.py``), and its self-test covers the same cases.

@@ -80,3 +80,26 @@ doc/layout_psf_part.png: flow/layout_picture.py eco/psf_part_revb.eco revb-layou
 doc/layout_psf_top.png: flow/layout_picture.py eco/psf_top_revb.eco revb-layout
 	$(or $(PYTHON_EXE),python3) flow/layout_picture.py $(REVB_BUILD)/psf_top/final.def $@ \
 	  $(PICTURE_LEFS) --lef $(REVB_BUILD)/psf_part/psf_part.lef --used eco/psf_top_revb.eco --width 1000
+
+# Each wrong-RTL patch in eco/faults, applied on a copy of revision B's tree, must make the bench
+# fail; the run record of revision B's bench gives the line that each one gave. Outside CI and
+# the sign-off, at about two minutes a patch.
+REVB_FAULTS_DIR := build/revb-faults
+REVB_FAULTS ?= $(wildcard eco/faults/*.patch)
+
+.PHONY: revb-faults
+revb-faults: $(REVB)/.tree
+	status=0; \
+	for patch in $(REVB_FAULTS); do \
+	  name=$$(basename $$patch .patch); \
+	  rm -rf $(REVB_FAULTS_DIR)/$$name; \
+	  mkdir -p $(REVB_FAULTS_DIR)/$$name; \
+	  tar -C $(REVB) --exclude=./build -cf - . | tar -C $(REVB_FAULTS_DIR)/$$name -xf -; \
+	  patch -s -p1 -d $(REVB_FAULTS_DIR)/$$name -i $(CURDIR)/$$patch || { echo "$$name: does not apply"; status=1; continue; }; \
+	  if $(MAKE) --no-print-directory -C $(REVB_FAULTS_DIR)/$$name bench > $(REVB_FAULTS_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the bench passes, so the patch is not caught"; status=1; \
+	  else \
+	    echo "$$name: caught by $$(grep '^test=' $(REVB_FAULTS_DIR)/$$name.log | grep -v 'BENCH PASS$$' | cut -d' ' -f1 | tr '\n' ' ')"; \
+	  fi; \
+	done; \
+	exit $$status

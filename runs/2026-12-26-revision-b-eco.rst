@@ -1,0 +1,84 @@
+Revision B as a metal-only ECO of release 1.0
+=============================================
+
+Revision B adds the partition's STATUS[9] UNRESOLVED flag and the top's new ID on the spare
+cells of the 1.0 layout. These are the trials that shaped the ECO stage, before the sign-off runs
+of both revisions (recorded in ``runs.rst``).
+
+Change lists
+------------
+
+``scripts/eco_plan.py`` found every signal the change needs on an existing 1.0 net, by
+simulating the netlist's logic on 8,192 random vectors (biased toward the addresses 0x000 and
+0x001) against the functions of the revision B RTL. In the partition the REG_WRITE of CTRL is
+``_25903_``, the REG_READ of STATUS ``_02900_`` (and its fanout buffer ``net7867``); at the top
+the REG_READ of ID is ``_00923_`` or ``_00953_``. No 16-bit address compare had to be built from
+spare gates. The partition's list uses 13 spare cells in 6 clusters, the top's 3 in one.
+
+First trial of the ECO stage
+----------------------------
+
+On the rebuilt 1.0 eco database the stage stopped at once::
+
+    [ERROR ODB-0370] Attempt to disconnect term S of dont_touch instance spare_36_mux2_1
+
+The spare cells are placed under dont_touch. The stage now lifts it while the listed pins move
+and sets it again after. With that, the partition's ECO took 2.3 s: 31 nets touched, 18 old
+wires destroyed, the detailed router ended with no violation and no antenna violation. Against
+the 1.0 final DEF the finished layout differs in 33 nets (the 31, and two that the router moved
+aside, ``net7782`` and ``u_ring_node.collecting``) and in fill on Metal2 to Metal5 near them
+(155, 175, 503 and 515 of about 250,000 shapes). Components, pins, special nets and the fill of
+Metal1 and TopMetal1 are byte-equal.
+
+The 1.0 flow had put a buffer (``rebuffer8156``) between the tie of cluster 29 and the inputs of
+its spare flop, so that net lost its loads. It stays, driving nothing.
+
+The frozen check
+----------------
+
+The first ``[frozen]`` table listed the layers that the change uses. The sign-off command holds
+every listed layer to the start, so it failed each of them (``layer/Metal1: 20 changes`` and so
+on): ``layers`` names the layers that must not change. The tables now list the others
+(TopVia1, TopMetal1, TopVia2 and TopMetal2 in the partition; TopVia2 and TopMetal2 at the top).
+The partition's clock tree then showed two changes, the spare flop moving from
+``rebuffer8156`` to ``clkbuf_leaf_370_clk``, which ``except`` names with the reason.
+
+=========  ==========  =========  ============  =============  ==============
+level      cells       cells      cells moved   nets           frozen items
+           added       removed                  rerouted
+=========  ==========  =========  ============  =============  ==============
+psf_part   0           0          0             34             10 of 10
+psf_top    0           0          0             9              7 of 7
+=========  ==========  =========  ============  =============  ==============
+
+Shapes outside the die at the top
+---------------------------------
+
+Cutting the VSS straps back to the die moved 167 shapes (83 TopMetal1, 83 Metal5, one Metal1),
+but the merged GDS still reached y = -0.63 um, and so did the LEF obstruction. The shapes left
+were the TopMetal1 pads of the 83 TopVia1 vias on the bottom rail, which are 1.26 um tall and
+centred on it. A first fix removed those vias. The grid check then failed::
+
+    fail connected/VSS: 2000 pins and shapes are cut off: scan_port_buffer1974/VSS, DECAP_2492/VSS, ...
+
+since the bottom rail reaches the straps only through those stacks. The vias now move up by
+0.63 um, onto a Metal5 patch from the rail's stack, and the grid check passes. TopMetal1 and
+TopVia1 then lie inside the die. Metal1 to Metal5 still reach 0.22 um below it (the bottom row's
+cell rails and the rail's lower vias), which a metal-only change cannot move, so the LEF
+obstruction now starts at y = -0.22 um instead of -0.63 um.
+
+Checks of the copy
+------------------
+
+The floorplan check counted spare flops out of the scan chains, so chain 7 seemed to end at
+``u_win_in.queue_count[3]``. It now follows a spare flop once a change has taken it into use,
+and counts only unused spare cells toward the spare share: the partition keeps 491 free cells
+in 84 clusters (1.18%), the top 693 in 116 (7.05%), and chain 7 is 537 flops long.
+
+A partial sign-off of ``psf_part-revb`` on the trial layout (layout checks, equivalence and
+rtl) passed every check it ran, DRC and LVS included, with setup +0.169 ns and hold +0.057 ns
+as 1.0. The top's passed all but DRC and LVS, which need the partition's own run, and the
+rebuilt views, which were still those of 1.0.
+
+Not run here: the benches of revision B and the power and drop checks, which the sign-off runs
+make.
