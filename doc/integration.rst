@@ -29,9 +29,12 @@ TopMetal2              supply straps over the whole die and the taps      obstru
 
 ``views/psf_top.lef`` obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
 no chip route crosses the block and the chip grid meets it only at the taps. The obstruction
-starts at y = -0.63 um, not at the die edge, because the top's TopMetal1 VSS straps end 0.63 um
-below the south edge in the current layout. A serializer abutted at y = 0 would touch them, so
-the chip must keep that strip free.
+starts at y = -0.22 um, not at the die edge: the block's bottom row of cells starts at y = 0,
+and the VSS rail of that row, with the cells' own rails and the rail's vias up to Metal5,
+reaches 0.22 um below the south edge. The chip must keep that strip free. In release 1.0 the
+TopMetal1 VSS straps and their vias also reached 0.63 um below the edge. Revision B cuts them
+back to it, so no TopMetal1 or TopMetal2 shape lies outside the die, although the LEF's one
+box a layer still starts at -0.22 um on every layer.
 
 The block is filled. Metal fill on Metal1 to TopMetal2 is in each level's database before
 extraction (the partition leaves TopMetal2 to the top), so the SPEF files include it. Activ
@@ -273,11 +276,13 @@ chains                 bits                   clock       chains  flops per chai
 =====================  =====================  ==========  ======  ==========================
 top                    0 to 2                 clk         3       442, 442, 441
 top                    3                      ring_clk    1       170
-``u_partK``            4 + 14K to 16 + 14K    clk         13      536 (twelve), 530 (one)
+``u_partK``            4 + 14K to 16 + 14K    clk         13      536 (eleven), 537 (one),
+                                                                  530 (one)
 ``u_partK``            17 + 14K               ring_clk    1       170
 =====================  =====================  ==========  ======  ==========================
 
-The longest chain is 536 flops, against a limit of 600 in the specification, section Scan.
+The longest chain is 537 flops, against a limit of 600 in the specification, section Scan. It
+is the eighth chain of each partition, which holds the STATUS[9] register of revision B.
 
 Pin map and spare map
 ---------------------
@@ -289,10 +294,11 @@ shape), ``edge``, and ``partition`` (for a digitizer pin, the partition that its
 
 ``views/psf_top_spares.csv`` lists the spare cells for metal-only changes, with the columns
 ``cluster``, ``instance``, ``master``, ``x_um`` and ``y_um`` (the lower-left corner of the cell
-in the block's coordinates), ``level`` (``top`` or ``partition``) and ``partition``. There are
-452 clusters, 116 in the top and 84 in each partition. Each holds a NAND2, a NOR2, an inverter,
-a buffer, a 2-input mux and a scan flop, with their inputs tied low, and every point of each
-level's rows is within 150 um of one.
+in the block's coordinates), ``level`` (``top`` or ``partition``), ``partition`` and ``used``
+(``yes`` for the cells that revision B took). There are 452 clusters, 116 in the top and 84 in
+each partition. Each holds a NAND2, a NOR2, an inverter, a buffer, a 2-input mux and a scan
+flop, with their inputs tied low, and every point of each level's rows is within 150 um of one
+that still has free cells. Revision B uses 3 cells at the top and 13 in each partition.
 
 Revision B
 ----------
@@ -388,8 +394,8 @@ file                                          contents
 ``psf_top_slow.lib``, ``psf_top_fast.lib``    timing models at the slow and fast corners
 ``psf_top.v``, ``psf_part.v``                 final netlists of both levels
 ``psf_top.spef``, ``psf_part.spef``           parasitics, one file per level
-``psf_top_func.sdc``,                         constraints of each mode, with the shared
-``psf_top_shift.sdc``, ``psf_top_bist.sdc``   top constraints written in
+``psf_top_MODE_CORNER.sdc``                   constraints of each mode (func, shift,
+                                              bist) at each corner, standing alone
 ``psf_top_pins.csv``, ``psf_top_spares.csv``  pin map and spare map
 ============================================  ==========================================
 
@@ -414,17 +420,21 @@ will report them (14,336 markers in runs top-4 and top-5, all inside the 16 part
 memories). ``make offgrid-check`` holds every other Metal1 pin of the merged GDS to the grid.
 This is a property of the kit's memories, not a listed miss of the block.
 
-The views have four weaknesses that the integrator should allow for.
+The mode SDCs stand alone: each holds the shared top constraints and gives the port delays
+as numbers, measured on the routed layout from the clock arrival at a reference register of each
+clock at its corner, so that a chip flow reads them without any file of this machine. ``make
+handoff-read-check`` reads each in a clean session from the hand-off files alone and fails on
+any error or unexpected warning. On the release 1.0 layout they came out at most 13 ps more
+pessimistic than the flat timing (fast hold), because a number can't carry the common clock
+path credit that a register pin gets.
 
-* The LEF obstruction reaches 0.63 um below the die's south edge, because the top's TopMetal1
-  VSS straps end there in the current layout.
+The views have three weaknesses that the integrator should allow for.
+
+* The LEF obstruction reaches 0.22 um below the die's south edge, because of the bottom row's
+  VSS rail (see Placement on the chip).
 * Each level has one SPEF with nominal parasitics, which serves both corners, since the kit's
   extraction rules hold a single model.
 * The Liberty models leave out path exceptions with ``-through`` or ``-to``, among them the
   resets' bounds up to the partitions' pins. The models give each reset a release arc to its
   clock (1.590 ns for ``rst_n`` at the slow corner), and a chip-level check of the reset arcs
   may come out tight.
-* The mode SDCs source the sign-off command's helper ``/opt/signoff/sdc.tcl`` for
-  ``at_mean_arrival``, which sets the port delays against the mean clock arrival at the
-  registers. A chip flow without that helper must supply the procedure or replace its three
-  calls.

@@ -151,17 +151,75 @@ proc clear_wires {names} {
   return $cleared
 }
 
-# The whole change: lists checked, pins moved, touched nets routed again.
-# Returns a report line.
-proc run_change_list {path} {
+# The whole change: lists checked, pins moved, touched nets routed again,
+# with any further nets given in extra. Returns a report line.
+proc run_change_list {path {extra {}}} {
   set records [read_change_list $path]
   set spares [check_change_list $records]
   global_route -start_incremental
-  set touched [apply_change_list $records]
+  set touched [lsort -unique [concat [apply_change_list $records] $extra]]
   set cleared [clear_wires $touched]
   global_route -end_incremental
   detailed_route -output_drc $::results/eco_drc.rpt -verbose 1
   check_antennas
   return [format "%s: %d spare cells used, %d nets touched, %d old wires destroyed and routed again: %s" \
     [file tail $path] [llength $spares] [llength $touched] $cleared [join [lsort $touched] {, }]]
+}
+
+# Signal nets with a wire on the layer within margin of any of the boxes
+# ({x1 y1 x2 y2} in database units)
+proc nets_near {layer_name boxes margin} {
+  set block [ord::get_db_block]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    $decoder begin $wire
+    set last {}
+    set hit 0
+    while {!$hit} {
+      # 12 ends the wire, 0 starts a path, and 4 and 5 are the path's points.
+      set opcode [$decoder next]
+      if {$opcode == 12} {
+        break
+      }
+      if {$opcode != 4 && $opcode != 5} {
+        set last {}
+        continue
+      }
+      set layer [$decoder getLayer]
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer eq "NULL" || $layer eq "" || [$layer getName] ne $layer_name} {
+        set last {}
+        continue
+      }
+      if {$last eq {}} {
+        set last $point
+      }
+      lassign $last ax ay
+      lassign $point bx by
+      set x1 [expr {min($ax, $bx) - $margin}]
+      set x2 [expr {max($ax, $bx) + $margin}]
+      set y1 [expr {min($ay, $by) - $margin}]
+      set y2 [expr {max($ay, $by) + $margin}]
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+          set hit 1
+          break
+        }
+      }
+      set last $point
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
 }

@@ -1,7 +1,7 @@
-# Revision B of the top, a metal-only change of the 1.0 layout: the change
-# list takes a spare cluster into the ID read path, and the TopMetal1 supply
-# straps that the grid drew past the die's edge are cut back to it.
-# Finishing follows as for 1.0, from the eco.odb written here.
+# Revision B of the top, a metal-only change of the 1.0 layout: the supply
+# shapes that the grid drew past the die's south edge come inside it, and
+# the change list takes a spare cluster into the ID read path. Finishing
+# follows as for 1.0, from the eco.odb written here.
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/stages.tcl
 source $flow_dir/eco_apply.tcl
@@ -15,13 +15,12 @@ set_wire_parasitics
 set_signal_layers
 set_layer_adjustments
 
-set report [list [run_change_list $::env(ECO_CHANGES)]]
-
 # supply straps inside the die
 # The straps of the bottom rows start at the rows' rails, 0.63 um below the
 # die, so each such shape is drawn again clipped to the die.
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set report {}
 set trimmed 0
 set moved {}
 foreach net [$block getNets] {
@@ -55,13 +54,23 @@ foreach net [$block getNets] {
   }
 }
 set metal5 [[ord::get_db_tech] findLayer Metal5]
+set patches {}
 foreach item $moved {
   lassign $item swire via x height
   set y [expr {[$die yMin] + $height / 2}]
   odb::dbSBox_create $swire $via $x $y STRIPE
   odb::dbSBox_create $swire $metal5 [expr {$x - 1990}] [$die yMin] [expr {$x + 1990}] [expr {$y + 310}] DRCFILL
+  lappend patches [list [expr {$x - 1990}] [$die yMin] [expr {$x + 1990}] [expr {$y + 310}]]
 }
 lappend report "$trimmed supply shapes cut back to the die, [llength $moved] TopMetal1 vias on the bottom rail moved up into it"
+
+# Signal wires on Metal5 along the south edge cross the longer patches, so
+# those nets are routed again with the change.
+set crossing [nets_near Metal5 $patches 420]
+lappend report "[llength $crossing] nets with Metal5 wires across the patches routed again: [join [lsort $crossing] {, }]"
+set report [linsert $report 0 [run_change_list $::env(ECO_CHANGES) $crossing]]
+
+
 save_stage eco
 
 set file [open $results/eco.rpt w]
