@@ -380,6 +380,12 @@ cluster's tie-low on the other input, forces read data bit 0 low while ID is rea
 and inverter force bit 1 high. The select is the 1.0 net that is high exactly when a REG_READ
 of ID is taken.
 
+The top's ECO first cuts the VSS shapes that reached below the die back to its edge, and moves
+the 83 TopVia1 vias of the bottom rail up by 0.63 um onto Metal5 patches 0.94 um tall, so that
+their TopMetal1 pads lie inside the die. Those patches crossed the Metal5 wires of 18 signal nets
+that run along the south edge (twelve ``res_data`` bits, ``scan_in[2]``, ``scan_in[3]``,
+``scan_out[41]`` and three more), so the ECO routes them again with the change list's nets.
+
 Hand-off views
 --------------
 
@@ -424,9 +430,10 @@ The mode SDCs stand alone: each holds the shared top constraints and gives the p
 as numbers, measured on the routed layout from the clock arrival at a reference register of each
 clock at its corner, so that a chip flow reads them without any file of this machine. ``make
 handoff-read-check`` reads each in a clean session from the hand-off files alone and fails on
-any error or unexpected warning. On the release 1.0 layout they came out at most 13 ps more
-pessimistic than the flat timing (fast hold), because a number can't carry the common clock
-path credit that a register pin gets.
+any error or unexpected warning. On the layouts of release 1.0 and of revision B (the own
+checks beside run top-b2) they came out at most 13 ps more pessimistic than the flat timing
+(fast hold, +0.0245 against +0.037 ns), because a number can't carry the common clock path
+credit that a register pin gets.
 
 The views have three weaknesses that the integrator should allow for.
 

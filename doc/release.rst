@@ -55,3 +55,36 @@ out the reset bounds that the constraints set with ``-to``.
 
 To rebuild the release from its commit, check it out with an empty ``build/`` and run ``make
 signoff`` and ``make handoff``; the tools are those that ``tools/README.rst`` names.
+
+Release 1.1 (in preparation)
+============================
+
+Release 1.1 will be revision B: release 1.0 with the partition's STATUS[9] UNRESOLVED flag and
+the top's ID 0x0000_0000_5053_4602, made as a metal-only change on the spare cells of the 1.0
+layout, with the top's supply shapes moved inside the die and the hand-off SDCs standing alone.
+The integration notes, section Revision B, give the change, the spare cells and the masks that
+differ from 1.0. Release 1.0 stays rebuildable from the same tree: ``make`` builds it in
+``build/`` from the unpatched RTL, and revision B in ``build/revb`` from ``eco/revb.patch``.
+
+What has run
+------------
+
+One ``make signoff RECORD=1`` on a fresh checkout of abe5a30 signed off both revisions together
+(runs part-11, top-10, part-b1, top-b1). Release 1.0 passed at both levels with the figures of
+its release run. Revision B's partition passed (30 checks, frozen 10 of 10, no cell added,
+removed or moved, 34 nets routed again). Revision B's top failed LVS and routing on one short
+between VSS and the Metal5 wires of two south-edge nets, which the longer Metal5 patches under
+the moved vias crossed. Commit aabbfbf routes such nets again, and revision B's top was signed
+off again on it (top-b2): SIGNOFF PASS, 32 checks, frozen 7 of
+7, no cell added, removed or moved, 28 nets routed again, setup +0.508 ns, hold +0.035 ns, 214.55
+mW for the block, drop 0.93%, the committed views equal to the rebuilt ones (5 of 5). Every
+own check of revision B passed on the layouts of part-b1 and top-b2.
+
+Still to do
+-----------
+
+The release run of 1.1: a fresh checkout of the release commit with an empty ``build/``, ``make
+signoff`` without recording and ``make handoff``, with both revisions passing at both levels and
+every own check passing. The listed miss and the weaknesses of release 1.0 stand, apart from the
+TopMetal1 shapes and the SDCs, which revision B mends; the LEF obstruction now starts 0.22 um
+below the die instead of 0.63 um.

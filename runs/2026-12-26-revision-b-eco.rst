@@ -80,5 +80,39 @@ rtl) passed every check it ran, DRC and LVS included, with setup +0.169 ns and h
 as 1.0. The top's passed all but DRC and LVS, which need the partition's own run, and the
 rebuilt views, which were still those of 1.0.
 
-Not run here: the benches of revision B and the power and drop checks, which the sign-off runs
-make.
+Sign-off of both revisions
+--------------------------
+
+One ``make signoff RECORD=1`` on a fresh checkout of abe5a30 ran the two partitions side by side
+(seven cores each), then the two tops (four each) beside the own checks of both revisions.
+
+=========  =============  ============  =================================================
+run        configuration  verdict       notes
+=========  =============  ============  =================================================
+part-11    psf_part       PASS (30)     release 1.0, figures as its release run
+part-b1    psf_part-revb  PASS (30)     frozen 10 of 10, 34 nets routed again, setup
+                                        +0.169 ns, hold +0.057 ns, 51.21 mW, drop 0.068%
+top-10     psf_top        PASS (30)     release 1.0, figures as its release run
+top-b1     psf_top-revb   FAIL          lvs and routing, below
+=========  =============  ============  =================================================
+
+top-b1 found one short::
+
+    fail shorts: 1 shorts: VSS [ANTENNA_1/VSS (2702.16, 277.83)] with scan_in[2] [ANTENNA_6/A (831.12, 1.89)] with scan_in[3] [ANTENNA_7/A (2756.40, 1.89)]
+    fail rules/Short/Metal5: 42 in build/signoff/psf_top-revb/routing/violations.txt: VSS and res_data[12] at 701.050 0.840 um, ...
+
+The Metal5 patches under the moved TopVia1 vias reach y = 0.94 um, and 18 signal nets run along
+the south edge on Metal5 at y = 0.84 um and 1.26 um across them. The trial had only checked the
+grid and the router's own report, which does not see special wires drawn after the route. The
+top's ECO now makes the supply change first, walks every signal net's wire for a Metal5 segment
+within 0.42 um of a patch, and routes those nets again with the change list's nets (25 nets in
+all). Afterwards no Metal5 signal wire lies within 0.31 um of a patch (wire half-width and
+spacing), and the router's DRC report is empty.
+
+top-b2 signed off revision B's top again with ``--record`` on commit aabbfbf, on a copy of the
+run's build folder: the copy of the tree was written again, the partition's outputs kept (its
+GDS checked equal to the one part-b1 signed off, since the partition's stage is unchanged in
+effect), and the top's ECO, finishing and views rebuilt. It ended SIGNOFF PASS with 32 checks: frozen
+7 of 7, 28 nets routed again, DRC, LVS and routing clean, setup +0.508 ns, hold +0.035 ns,
+214.55 mW, drop 0.928% (VSS) and 0.532% (VDD), views equal to the committed ones. Its figures
+went into ``runs/signoff.csv`` with those of part-11, part-b1 and top-10.

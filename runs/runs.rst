@@ -35,6 +35,9 @@ route-10    8e5fc87   psf_part  detailed route  +0.293  0.00    +0.074  7       
 route-10    8e5fc87   psf_top   detailed route  +0.506  0.00    +0.093  0         0    168,886
 route-11    9eece43   psf_top   detailed route  +0.514  0.00    +0.049  0 / 1     0    n/r
 route-12    dc74034   psf_top   detailed route  +0.507  0.00    +0.043  0         0    175,157
+eco-b1      abe5a30   psf_part  ECO, rev. B     +0.120  0.00    +0.210  --        0    797,320
+eco-b1      abe5a30   psf_top   ECO, rev. B     +0.500  0.00    +0.170  --        0    175,157
+eco-b2      aabbfbf   psf_top   ECO, rev. B     +0.500  0.00    +0.170  --        0    175,157
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -95,6 +98,15 @@ part-9      dc74034   psf_part  PASS                       nothing
 top-8       dc74034   psf_top   PASS                       nothing
 part-10     3f85541   psf_part  PASS                       nothing (release 1.0, record compared)
 top-9       3f85541   psf_top   PASS                       nothing (release 1.0, record compared)
+part-11     abe5a30   psf_part  PASS                       nothing (1.0 beside revision B, recorded)
+part-b1     abe5a30   psf_part  PASS                       nothing (revision B, recorded)
+                      -revb
+top-10      abe5a30   psf_top   PASS                       nothing (1.0 beside revision B, recorded)
+top-b1      abe5a30   psf_top   FAIL                       lvs (one short: VSS with scan_in[2] and
+                      -revb                                scan_in[3]), routing (Metal5 shorts and
+                                                           spacing to VSS at the south edge)
+top-b2      aabbfbf   psf_top   PASS                       nothing (revision B, recorded)
+                      -revb
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -121,6 +133,17 @@ run of release 1.0: one ``make signoff`` without recording and ``make handoff`` 
 checkout of 3f85541 (76 minutes), whose record check held every main figure to those of part-9
 and top-8; CI passed on 3f85541 in 13 minutes.
 
+eco-b1 and eco-b2 are revision B's ECO stages on the rebuilt 1.0 layout, with the slack that
+finishing reports (slow setup and hold with the layout constraints); global routing is that of
+1.0, with only the ECO's nets routed again. part-11, part-b1, top-10 and top-b1 are the four runs
+of one ``make signoff RECORD=1`` on a fresh checkout of abe5a30, the first to sign off release
+1.0 and revision B together (about 100 minutes). top-b1 found the short that
+``2026-12-26-revision-b-eco.rst`` describes, which aabbfbf fixed. top-b2 is revision B's top
+signed off again with ``--record`` on a copy of that run's build folder, checked out at aabbfbf:
+the tree's copy was written again and only the top's ECO, finishing and views were rebuilt (the
+partition's GDS was checked equal to the one that part-b1 signed off), followed by revision B's
+own checks and the change lists' check.
+
 Records
 -------
 
@@ -142,3 +165,6 @@ Records
 - ``2026-12-25-top-rows-and-power-window.rst``: the locked limits' change, power over the
   sustained workload, the top's rows sized to 62%, the ECO stage, the hand-off views and the
   closing sign-off of both levels on commit dc74034.
+- ``2026-12-26-revision-b-bench.rst``: revision B in the testbench and its wrong-RTL patches.
+- ``2026-12-26-revision-b-eco.rst``: revision B's change lists and ECO stages, the frozen
+  check, the top's supply shapes outside the die, and the sign-off runs of both revisions.
