@@ -461,7 +461,7 @@ rows in the strip and the north band), because the strip's height is set by ``u_
 than by area.
 
 Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit 42cee86, the last commit that changed ``rtl/``. The outline is fixed
 from the synthesized netlists of that RTL, not from the estimates above. Each partition is sized so that its cells, counted as they will be once every flop is a
@@ -506,22 +506,22 @@ long edge, on Metal2) facing a logic band. They block Metal1 to Metal4. The logi
 the full partition width, and the eastern 252 um beside the macros carries the north-south
 routes and logic. No north-edge pin has to cross a macro.
 
-==================  ===========  ===============  =============================================
-north to south      height       pins face        contents
-==================  ===========  ===============  =============================================
-input band          83.16 um     (north edge)     66 input pins, window writer, ``u_wbuf`` read
-                                                  capture registers
-u_wbuf              191.34 um    north
-spare band          40.68 um                      spare clusters, decap, fill
-u_tpl_a             191.34 um    south
-engine band         771.12 um                     the four lanes, loader, capture registers
-u_tpl_b             191.34 um    north
-spare band          26.30 um                      spare clusters, decap, fill
-u_walk              118.78 um    south
-south band          192.78 um    (south edge)     walk unit, output FIFO, ring node,
-                                                  configuration registers, MBIST, south pins
+==================  ============  ===============  =============================================
+north to south      height        pins face        contents
+==================  ============  ===============  =============================================
+input band          83.16 um      (north edge)     66 input pins, window writer, ``u_wbuf`` read
+                                                   capture registers
+u_wbuf              191.34 um     north
+spare band          40.68 um                       spare clusters, decap, fill
+u_tpl_a             191.34 um     south
+engine band         771.12 um                      the four lanes, loader, capture registers
+u_tpl_b             191.34 um     north
+spare band          26.30 um                       spare clusters, decap, fill
+u_walk              118.78 um     south
+south band          192.78 um     (south edge)     walk unit, output FIFO, ring node,
+                                                   configuration registers, MBIST, south pins
 **total**           **1,806.84**
-==================  ===========  ===============  =============================================
+==================  ============  ===============  =============================================
 
 The heights are those of the floorplan that the flow builds, with the 3.78 um between die and
 core counted in the two outer bands. The input and south bands are set at 80 and 190 um of
@@ -549,32 +549,32 @@ scan pins are on the south edge. Signals use Metal1 to Metal5 at both levels.
 The top has rows only where its cells have a reason to be. The rest of the strip and of the
 north band has no rows: it carries the power grid, the top's routes, and Metal and Activ fill.
 
-======================  ======================================  ==========  ====================
-rows                    where                                   area, um2   for
-======================  ======================================  ==========  ====================
-south-edge band         two rows along the die's south edge,    31,915      buffers of the south
-                        whole width                                         port pins
-partition-edge band     three rows under the partitions' south  47,873      edge registers,
-                        edges (below their one-row keep-out),               repeaters of the
-                        whole width                                         partitions' result,
-                                                                            ring, scan and reset
-                                                                            nets, the clock
-                                                                            tree's path to the
-                                                                            four partition
-                                                                            clock pins
-north spans             two rows over each partition's          24,542      digitizer port
-                        digitizer pin span, 40 um beyond its                buffers
+======================  ======================================  ===========  ====================
+rows                    where                                   area, um2    for
+======================  ======================================  ===========  ====================
+south-edge band         two rows along the die's south edge,    31,915       buffers of the south
+                        whole width                                          port pins
+partition-edge band     three rows under the partitions' south  47,873       edge registers,
+                        edges (below their one-row keep-out),                repeaters of the
+                        whole width                                          partitions' result,
+                                                                             ring, scan and reset
+                                                                             nets, the clock
+                                                                             tree's path to the
+                                                                             four partition
+                                                                             clock pins
+north spans             two rows over each partition's          24,542       digitizer port
+                        digitizer pin span, 40 um beyond its                 buffers
                         end pins
-north islands           one row, 63.84 um long, in each gap     965         spare clusters
+north islands           one row, 63.84 um long, in each gap     965          spare clusters
                         between spans wider than 200 um and at
                         a die end with over 100 um to spare
-access band and logic   ``u_rbuf``'s access band under it, from 202,529     merger, result FIFO,
-block                   60 um west of it, and a block east of               ring node,
-                        it over the whole strip (1,472.88 to                registers, TAP,
-                        2,091.36 um at RTL freeze)                          self-test control,
-                                                                            clock root
+access band and logic   ``u_rbuf``'s access band under it,      202,529      merger, result FIFO,
+block                   from 60 um west of it, and a block                   ring node,
+                        east of it over the whole strip                      registers, TAP,
+                        (1,472.88 to 2,091.36 um at RTL                      self-test control,
+                        freeze)                                              clock root
 **total**                                                       **307,824**
-======================  ======================================  ==========  ====================
+======================  ======================================  ===========  ====================
 
 The bands and islands are fixed by the pins and the spare-cell reach. The logic block takes the
 rest: the floorplan computes the rows wanted, (cells after scan swap + ``u_rbuf``) / 0.62 -
