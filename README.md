@@ -54,6 +54,12 @@ Setup is at the slow corner (1.08 V, 125 C), hold at the fast corner.
 | mutants | the limits' bars | 29 of 30 partition, 26 of 30 top, control 20 of 20 | 28 of 30 partition, 26 of 30 top, control 20 of 20 | part-11, top-10, part-b1, top-b2 |
 | coverage | the limits' bars | lines 99.6%, branches 99.5% partition, 99.3% top | lines 99.6%, branches 99.5% partition, lines 99.6%, branches 99.3% top | as above |
 
+The partition's mutation check varies between runs: part-10 (the release run of 1.0) and part-b1
+caught 28 of 30, part-11 caught 29. `tests/cases/README.rst` explains the survivors:
+`hold_high_load` loading in pass 4 instead of pass 2 changes nothing at the ports, and the
+active flag of `u_tpl_b`'s March engine is ORed with two others that start on the same run
+signal, so it mostly shows nothing either; part-4 and part-11 caught it.
+
 Every run is in `runs/runs.rst`, with a record of what each decided; short excerpts of the
 sign-off reports are in `runs/signoff/`.
 
