@@ -5,7 +5,8 @@ Integration notes
 partitions ``u_part0`` to ``u_part3`` sit in a row 15 um below the north edge, and the top's own
 logic, the result FIFO ``u_rbuf`` and the clock root are in the strip under them. Ports,
 registers and word formats are given in the interface specification, and the budgets and
-floorplan behind them in the specification.
+floorplan behind them in the specification. These notes and the views under ``views/`` are
+those of release 1.1, which is revision B of the block (section Revision B).
 
 Placement on the chip
 ---------------------
@@ -431,9 +432,9 @@ as numbers, measured on the routed layout from the clock arrival at a reference 
 clock at its corner, so that a chip flow reads them without any file of this machine. ``make
 handoff-read-check`` reads each in a clean session from the hand-off files alone and fails on
 any error or unexpected warning. On the layouts of release 1.0 and of revision B (the own
-checks beside run top-b2) they came out at most 13 ps more pessimistic than the flat timing
-(fast hold, +0.0245 against +0.037 ns), because a number can't carry the common clock path
-credit that a register pin gets.
+checks beside run top-b2, and in the release run of 1.1 beside top-b3) they came out at most
+13 ps more pessimistic than the flat timing (fast hold, +0.0245 against +0.037 ns), because a
+number can't carry the common clock path credit that a register pin gets.
 
 The views have three weaknesses that the integrator should allow for.
 

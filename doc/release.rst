@@ -56,35 +56,119 @@ out the reset bounds that the constraints set with ``-to``.
 To rebuild the release from its commit, check it out with an empty ``build/`` and run ``make
 signoff`` and ``make handoff``; the tools are those that ``tools/README.rst`` names.
 
-Release 1.1 (in preparation)
-============================
+Release 1.1
+===========
 
-Release 1.1 will be revision B: release 1.0 with the partition's STATUS[9] UNRESOLVED flag and
-the top's ID 0x0000_0000_5053_4602, made as a metal-only change on the spare cells of the 1.0
-layout, with the top's supply shapes moved inside the die and the hand-off SDCs standing alone.
-The integration notes, section Revision B, give the change, the spare cells and the masks that
-differ from 1.0. Release 1.0 stays rebuildable from the same tree: ``make`` builds it in
-``build/`` from the unpatched RTL, and revision B in ``build/revb`` from ``eco/revb.patch``.
+Release 1.1 of the pulse-timing back end is commit 8092d8d. It is revision B of the block: release
+1.0 with the partition's STATUS[9] UNRESOLVED flag and the top's ID 0x0000_0000_5053_4602, made
+as a metal-only change on the spare cells of the 1.0 layout. The same tree still builds release
+1.0: ``make`` builds it in ``build/`` from the unpatched RTL, and revision B in ``build/revb``
+from ``eco/revb.patch``.
 
-What has run
-------------
+What changed from 1.0
+---------------------
 
-One ``make signoff RECORD=1`` on a fresh checkout of abe5a30 signed off both revisions together
-(runs part-11, top-10, part-b1, top-b1). Release 1.0 passed at both levels with the figures of
-its release run. Revision B's partition passed (30 checks, frozen 10 of 10, no cell added,
-removed or moved, 34 nets routed again). Revision B's top failed LVS and routing on one short
-between VSS and the Metal5 wires of two south-edge nets, which the longer Metal5 patches under
-the moved vias crossed. Commit aabbfbf routes such nets again, and revision B's top was signed
-off again on it (top-b2): SIGNOFF PASS, 32 checks, frozen 7 of
-7, no cell added, removed or moved, 28 nets routed again, setup +0.508 ns, hold +0.035 ns, 214.55
-mW for the block, drop 0.93%, the committed views equal to the rebuilt ones (5 of 5). Every
-own check of revision B passed on the layouts of part-b1 and top-b2.
+- Function (specification and interface specification, revision B): STATUS[9] UNRESOLVED is set
+  when the partition sends a result with flags[1] = 1, holds through later results, and is
+  cleared by a write to CTRL with bit 1 (CLEAR_UNRESOLVED) set or by ``rst_n``; a set wins over
+  a clear in the same cycle. The top's ID reads 0x0000_0000_5053_4602. The RTL, the model and
+  the testbench change by ``eco/revb.patch``; the bench's new run ``unresolved`` and new checks
+  in six other runs each fail on one of the 18 wrong-RTL patches in ``eco/faults``.
+- Partition layout: 13 spare cells in 6 clusters take the new logic. The STATUS[9] register is a
+  spare scan flop, clocked from the ungated clock-tree leaf of its scan neighbour, reset like
+  the CTRL enable register, and stitched into the eighth scan chain (537 flops). 34 nets are
+  routed again.
+- Top layout: one spare cluster (tie, mux, NOR2, inverter) gives the ID's new bit. The TopMetal1
+  VSS straps are cut back to the die and the bottom rail's 83 TopVia1 vias move 0.63 um up into
+  it; the 18 south-edge nets that the longer Metal5 patches under them crossed are routed again,
+  28 nets in all.
+- Masks that differ from 1.0: Metal1 to Metal5 and Via1 to Via4 at both levels, TopMetal1 and
+  TopVia1 at the top. No cell is added, removed or moved, and the base layers and the TopMetal2
+  fill are those of 1.0.
+- Hand-off: the mode SDCs stand alone (port delays as values measured on the final layout, one
+  file per mode and corner) and a clean timer session reads them; the views under ``views/`` are
+  revision B's, with the LEF obstruction at 0.22 um below the die instead of 0.63 um and the
+  spare map marking the 16 cells that revision B uses.
 
-Still to do
+The integration notes, section Revision B, give the change lists, the ECO stage and the spare
+cells used.
+
+Frozen figures
+--------------
+
+Each level's revision B configuration holds the finished layout to the 1.0 layout that the flow
+rebuilds, in its ``[frozen]`` table, and sets goals of at most 0 on cells added, removed and
+moved. From the release run:
+
+=============  ============  =====================  ==============
+configuration  frozen items  cells added / removed  nets routed
+                             / resized / moved      again
+=============  ============  =====================  ==============
+psf_part-revb  10 of 10      0 / 0 / 0 / 0          34
+psf_top-revb   7 of 7        0 / 0 / 0 / 0          28
+=============  ============  =====================  ==============
+
+The partition's frozen clock tree excepts two cells (``frozen.except``): the spare flop, which
+now holds STATUS[9] on a leaf of the 1.0 tree, and the buffer that tied its clock pin low in 1.0
+and no longer reaches a clock pin.
+
+Verdicts
+--------
+
+One ``make signoff`` without recording and one ``make handoff`` ran on a fresh checkout of
+8092d8d with an empty ``build/`` (runs part-12, top-11, part-b2 and top-b3; 85 minutes for the
+sign-off with four cores for each top). ``make signoff`` signs off release 1.0 and revision B
+together.
+
+=============  =======================  ===================================================
+level          verdict                  main figures
+=============  =======================  ===================================================
+psf_part       SIGNOFF PASS, 30 checks  setup +0.169 ns, hold +0.056 ns, 51.21 mW, drop
+               (release 1.0)            0.068%, mutants 29 of 30
+psf_part-revb  SIGNOFF PASS, 31 checks  setup +0.169 ns, hold +0.057 ns, 51.22 mW, drop
+               (release 1.1)            0.068%, mutants 28 of 30
+psf_top        SIGNOFF PASS, 31 checks  setup +0.508 ns, hold +0.035 ns, 214.52 mW for the
+               (release 1.0)            block, drop 0.93%, mutants 26 of 30
+psf_top-revb   SIGNOFF PASS, 33 checks  setup +0.508 ns, hold +0.035 ns, 214.55 mW for the
+               (release 1.1)            block, drop 0.93%, mutants 26 of 30
+=============  =======================  ===================================================
+
+The record check held each level's main figures to those of the recording runs part-11,
+part-b1, top-10 and top-b2 (26 of 26 at each partition, 29 of 29 at each top), and revision B's
+top found the committed views equal to the rebuilt ones (5 of 5). The 1.0 top has one check
+fewer than in its own release run because the committed views are now revision B's, so its
+configuration lists none to rebuild. Every own check of both revisions passed in the same run:
+floorplan, scan, spares and decap, the route check of 1.0 and the ECO route check of revision
+B, flat timing and the clock budgets (setup +0.117 ns, hold +0.037 ns for both), equivalence of
+the final netlists, the strict antenna deck, the Metal1 pin grid, the hand-off models against
+the routed layout (worst 9 ps), the stand-alone SDCs read in a clean session, scan shift
+through all 60 chains (longest 536 in 1.0, 537 in revision B), self-test and TAP on the routed
+netlists, the four-state reset check, and the change lists held to their generator.
+
+The runs were made with ``signoff run`` without ``--release``, as in release 1.0. With
+``--release`` the command leaves out the kit's extra DRC rules on designs of over 10,000 cells;
+this run ran them (six extra decks at each level) and they passed.
+
+The partition's mutation figure differs between the two revisions by one mutant, the ``active``
+flag of ``u_tpl_b``'s March engine: in part-12 the sign-off command's proof showed that it
+changes no output and it was replaced, while in part-b2 that proof did not finish within its
+limit and it counts as a survivor, beside ``hold_high_load``. ``tests/cases/README.rst``
+explains both.
+
+Listed miss
 -----------
 
-The release run of 1.1: a fresh checkout of the release commit with an empty ``build/``, ``make
-signoff`` without recording and ``make handoff``, with both revisions passing at both levels and
-every own check passing. The listed miss and the weaknesses of release 1.0 stand, apart from the
-TopMetal1 shapes and the SDCs, which revision B mends; the LEF obstruction now starts 0.22 um
-below the die instead of 0.63 um.
+Unchanged from 1.0: the partition's global routing ends 6 tracks over the adjusted capacity at
+the first route and 7 after the repairs (``signoff/pending``, row
+``psf_part_global_route_overflow``); revision B keeps the 1.0 routes and routes only its own
+nets again. The margins stay thin: the top's static drop is 0.93% against its 1.0% share, and
+its hold slack at the fast corner is +0.035 ns.
+
+Weaknesses of the hand-off views that remain: the LEF obstruction starts 0.22 um below the die
+(the bottom row's VSS rail and its vias on Metal1 to Metal5, which a metal-only change can't
+move); each level has one SPEF for both corners; the Liberty models leave out the reset bounds
+that the constraints set with ``-to``.
+
+To rebuild release 1.1, check out 8092d8d with an empty ``build/`` and run ``make signoff`` and
+``make handoff``. To rebuild release 1.0, check out 3f85541 the same way, or run ``make`` in
+this tree, which builds 1.0 in ``build/`` beside revision B.

@@ -107,6 +107,14 @@ top-b1      abe5a30   psf_top   FAIL                       lvs (one short: VSS w
                                                            spacing to VSS at the south edge)
 top-b2      aabbfbf   psf_top   PASS                       nothing (revision B, recorded)
                       -revb
+part-12     8092d8d   psf_part  PASS                       nothing (1.0 in the release run of 1.1,
+                                                           record compared)
+part-b2     8092d8d   psf_part  PASS                       nothing (release 1.1, record compared)
+                      -revb
+top-11      8092d8d   psf_top   PASS                       nothing (1.0 in the release run of 1.1,
+                                                           record compared)
+top-b3      8092d8d   psf_top   PASS                       nothing (release 1.1, record compared)
+                      -revb
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -143,6 +151,11 @@ signed off again with ``--record`` on a copy of that run's build folder, checked
 the tree's copy was written again and only the top's ECO, finishing and views were rebuilt (the
 partition's GDS was checked equal to the one that part-b1 signed off), followed by revision B's
 own checks and the change lists' check.
+part-12, part-b2, top-11 and top-b3 are the release run of release 1.1: one ``make signoff``
+without recording and ``make handoff`` on a fresh checkout of 8092d8d with an empty ``build/``
+(85 minutes for ``make signoff``, with four cores for each top), whose record check held every
+main figure of the four levels to those of part-11, top-10, part-b1 and top-b2, and whose own
+checks of both revisions all passed.
 
 Records
 -------

@@ -13,52 +13,52 @@ The finished top of revision B: the four partitions, `u_rbuf` in the south strip
 (blue) with its cells (green), its spare clusters (magenta) with the cells that revision B uses
 (yellow), and the pins. The partition is in `doc/layout_psf_part.png`.
 
-**Status: release 1.0 signed off; revision B passed at both levels in its recording runs; release
-1.1 not yet made.** Release 1.0 is commit 3f85541 (layout of dc74034); `make` still rebuilds it
-from this tree, in `build/`. Revision B adds the partition's STATUS[9] UNRESOLVED flag and the
-top's ID 0x...4602 as a metal-only change of 1.0 on its spare cells (13 in each partition, 3 at
-the top), and moves the top's TopMetal1 supply shapes inside the die. One `make signoff
-RECORD=1` on a fresh checkout of abe5a30 ended SIGNOFF PASS for release 1.0 at both levels (runs
-part-11 and top-10) and for revision B's partition (part-b1). Revision B's top (top-b1) failed
-LVS on one short between VSS and two south-edge nets; commit aabbfbf fixed it, and that level's
-sign-off, run again on aabbfbf with its own checks (top-b2), ended SIGNOFF PASS. So revision B
-has passed at both levels, but not yet in one `make signoff`: that is the release run of 1.1 (a
-fresh checkout of the release commit, `make signoff` without recording and `make handoff`),
-which has not been made. One implementation target stands as a listed miss: the partition's
-global routing ends a few tracks over before the detailed router clears it. Notes:
-`doc/release.rst`, `doc/integration.rst`.
+**Status: release 1.1 (commit 8092d8d) signed off at both levels; release 1.0 (commit 3f85541)
+signed off and still built from this tree.** Release 1.1 is revision B, a metal-only change of
+release 1.0 on its spare cells (13 in each partition, 3 at the top): the partition's STATUS[9]
+UNRESOLVED flag, the top's ID 0x0000_0000_5053_4602, the top's TopMetal1 supply shapes moved
+inside the die, and hand-off SDCs that stand alone. Its release run, one `make signoff` without
+recording and one `make handoff` on a fresh checkout of 8092d8d with an empty `build/` (runs
+part-12, top-11, part-b2, top-b3), ended SIGNOFF PASS for release 1.0 and revision B at both
+levels, with the `frozen` check passing at both levels of revision B (no cell added, removed or
+moved) and every own check passing. To rebuild release 1.0, check out 3f85541 with an empty
+`build/` and run `make signoff` and `make handoff`, or run `make` in this tree, which builds 1.0
+in `build/` and revision B in `build/revb`. One implementation target stands as a listed miss:
+the partition's global routing ends a few tracks over before the detailed router clears it.
+Notes: `doc/release.rst`, `doc/integration.rst`.
 
 ## Targets and results
 
-Release 1.0 figures are from runs part-11 and top-10 (commit abe5a30, which rebuilds the 1.0
-layout of dc74034 unchanged; they equal those of the release run part-10 and top-9). Revision B's
-are from runs part-b1 (abe5a30) and top-b2 (aabbfbf); the own checks' figures come from the same
-runs' `make signoff` and its rerun for top-b2.
+The figures are from the release run of release 1.1 on 8092d8d: runs part-12 and top-11 for
+release 1.0 (equal to those of the 1.0 release run part-10 and top-9 on 3f85541), part-b2 and
+top-b3 for revision B, and the own checks of the same `make signoff`.
 Setup is at the slow corner (1.08 V, 125 C), hold at the fast corner.
 
 | target | specification | release 1.0 | revision B | run |
 |---|---|---|---|---|
-| setup, every mode | 7.8125 ns (128 MHz) | +0.169 ns partition; +0.508 ns top; +0.117 ns flat | +0.169 ns partition; +0.508 ns top; +0.117 ns flat | part-11, top-10, part-b1, top-b2; flat timing |
+| setup, every mode | 7.8125 ns (128 MHz) | +0.169 ns partition; +0.508 ns top; +0.117 ns flat | +0.169 ns partition; +0.508 ns top; +0.117 ns flat | part-12, top-11, part-b2, top-b3; flat timing |
 | hold, every mode | no violation | +0.056 ns partition; +0.035 ns top; +0.037 ns flat | +0.057 ns partition; +0.035 ns top; +0.037 ns flat | as above |
 | clk insertion / skew | at most 5.1 / 0.7 ns, flat | 2.881 / 0.505 ns slow, 1.384 / 0.377 ns fast | 2.881 / 0.505 ns slow, 1.384 / 0.377 ns fast | flat timing |
-| clean pulse / pileup pair | 46 / 184 cycles at L = 4 | 46.00 / 184.00 cycles | 46.00 / 184.00 cycles | part-11, part-b1 |
-| cells | about 28,000 a partition, 16,000 top | 32,850 a partition, 5,646 top | the same cells, 13 and 3 spare cells used | part-11, top-10; frozen check |
-| metal-only change | no cell added, removed or moved | | 0 / 0 / 0 at both levels; 34 nets routed again in the partition, 28 at the top | part-b1, top-b2 frozen and goals |
-| power, sustained workload | | 51.21 mW a partition, 214.52 mW whole block | 51.21 mW a partition, 214.55 mW whole block | part-11, top-10, part-b1, top-b2 |
+| clean pulse / pileup pair | 46 / 184 cycles at L = 4 | 46.00 / 184.00 cycles | 46.00 / 184.00 cycles | part-12, part-b2 |
+| cells | about 28,000 a partition, 16,000 top | 32,850 a partition, 5,646 top | the same cells, 13 and 3 spare cells used | part-12, top-11; frozen check |
+| metal-only change | no cell added, removed or moved | | 0 / 0 / 0 at both levels; 34 nets routed again in the partition, 28 at the top | part-b2, top-b3 frozen and goals |
+| power, sustained workload | | 51.21 mW a partition, 214.52 mW whole block | 51.21 mW a partition, 214.55 mW whole block | part-12, top-11, part-b2, top-b3 |
 | static IR drop at that power | 0.6% partition, 1.0% top | 0.068% partition, 0.93% (VSS), 0.53% (VDD) top | 0.068% partition, 0.93% (VSS), 0.53% (VDD) top | as above |
 | scan chains | at most 600 flops | 536 partition, 442 top | 537 partition (STATUS[9] joins one chain), 442 top | scan shift check |
 | spare cells | at least 1%, within 150 um | 1.21%, 131 um partition; 7.08%, 140 um top | free cells 1.18%, 131 um partition; 7.05%, 140 um top | floorplan check |
 | global-route overflow | none | partition 6 / 7 tracks (listed miss); top none | the 1.0 routes, with the ECO's nets routed again | route check, ECO route check |
-| DRC, LVS, routing, antennas | clean | clean at both levels | clean partition; clean top top | part-11, top-10, part-b1, top-b2 |
-| hand-off models | within 25 ps of the layout | worst 9 ps | worst 9 ps; the stand-alone SDCs read in a clean session | views check, SDC read check |
-| mutants | the limits' bars | 29 of 30 partition, 26 of 30 top, control 20 of 20 | 28 of 30 partition, 26 of 30 top, control 20 of 20 | part-11, top-10, part-b1, top-b2 |
+| DRC, LVS, routing, antennas | clean | clean at both levels | clean at both levels | part-12, top-11, part-b2, top-b3 |
+| hand-off models | within 25 ps of the layout | worst 9 ps | worst 9 ps; the stand-alone SDCs read in a clean session (fast hold +0.025 ns) | views check, SDC read check |
+| mutants | the limits' bars | 29 of 30 partition, 26 of 30 top, control 20 of 20 | 28 of 30 partition, 26 of 30 top, control 20 of 20 | part-12, top-11, part-b2, top-b3 |
 | coverage | the limits' bars | lines 99.6%, branches 99.5% partition, 99.3% top | lines 99.6%, branches 99.5% partition, lines 99.6%, branches 99.3% top | as above |
 
-The partition's mutation check varies between runs: part-10 (the release run of 1.0) and part-b1
-caught 28 of 30, part-11 caught 29. `tests/cases/README.rst` explains the survivors:
-`hold_high_load` loading in pass 4 instead of pass 2 changes nothing at the ports, and the
-active flag of `u_tpl_b`'s March engine is ORed with two others that start on the same run
-signal, so it mostly shows nothing either; part-4 and part-11 caught it.
+The partition's mutation check varies between runs: part-10 (the release run of 1.0), part-b1
+and part-b2 caught 28 of 30; part-11 and part-12 caught 29. `tests/cases/README.rst` explains
+the survivors: `hold_high_load` loading in pass 4 instead of pass 2 changes nothing at the
+ports, and the active flag of `u_tpl_b`'s March engine is ORed with two others that start on
+the same run signal. The sign-off command's proof showed that the second changes no output in
+part-11 and part-12 (so it was replaced by another draw), and did not finish within its limit
+in part-10, part-b1 and part-b2, where it counts as a survivor.
 
 Every run is in `runs/runs.rst`, with a record of what each decided; short excerpts of the
 sign-off reports are in `runs/signoff/`.
@@ -68,16 +68,14 @@ sign-off reports are in `runs/signoff/`.
 Closed: the specification, interface and design review (`doc/`); the RTL of both levels
 (frozen at commit 42cee86 for release 1.0) with its reference model and vectors; the
 self-checking testbench; the layout flow of both levels to a routed, filled and merged GDS, with
-an ECO stage and the hand-off views; release 1.0 (commit 3f85541); revision B as a metal-only
-ECO of it (`eco/`, made by `make` in `build/revb`), with its own sign-off configurations, change
-lists, views under `views/` and notes (`doc/integration.rst`, section Revision B); stand-alone
-hand-off SDCs; the project's own checks, each seen to fail once on a bad input.
+an ECO stage and the hand-off views; release 1.0 (commit 3f85541); release 1.1 (commit 8092d8d),
+which is revision B as a metal-only ECO of 1.0 (`eco/`, made by `make` in `build/revb`), with
+its own sign-off configurations, change lists, views under `views/` and notes
+(`doc/integration.rst`, section Revision B); stand-alone hand-off SDCs; the project's own
+checks, each seen to fail once on a bad input.
 
 Open:
 
-- Release 1.1: the recording run of revision B's top was made again on aabbfbf (top-b2), after
-  the fix of the short that top-b1 found. The release run on the release commit, and the README
-  naming release 1.1, remain to be done.
 - `psf_part_global_route_overflow` (in `signoff/pending`): the partition's global routing ends
   6 tracks over the adjusted capacity at the first route and 7 after the repairs, all on Metal2
   with free tracks, before the detailed router ends with no violation; 27 layout trials did not
