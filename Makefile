@@ -20,9 +20,7 @@ include tools/synth.mk
 -include tools/gls_sim.mk
 include mk/gls.mk
 include mk/antenna.mk
-ifneq ($(REVISION),b)
-include mk/revb.mk
-endif
+include mk/faults.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -62,29 +60,22 @@ EARLY_DB_psf_part ?= build/psf_part/place.def
 EARLY_DB_psf_top ?= build/psf_top/place.def
 LAYOUT_CHECKS ?= $(LEVELS)
 LAYOUT_RESULTS ?= build/psf_part/final.def build/psf_top/final.def $(ROUTE_FIGURES)
-# revision B's ECO on those layouts, through its detailed route and finishing
-REVB_LAYOUT ?= revb-layout-def
-REVB_LAYOUT_CHECKS ?= $(LEVELS)
 endif
-REVB_LAYOUT ?=
-REVB_LAYOUT_CHECKS ?=
 EARLY_DB_psf_part ?= build/psf_part/synth.v
 EARLY_DB_psf_top ?= build/psf_top/synth.v
 LAYOUT_CHECKS ?=
 LAYOUT_RESULTS ?=
 
-test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS) $(REVB)/.tree $(REVB_LAYOUT)
+test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level \
 	    > build/ci.$$level.log 2>&1 & \
-	  signoff run signoff/$${level}_revb.toml --only lock,design,bench --out build/ci/$${level}_revb \
-	    > build/ci.$${level}_revb.log 2>&1 & \
 	done; \
-	for level in $(LEVELS) $(LEVELS); do \
+	for level in $(LEVELS); do \
 	  wait -n || status=1; \
 	done; \
-	cat $(foreach level,$(LEVELS),build/ci.$(level).log build/ci.$(level)_revb.log); \
+	cat $(foreach level,$(LEVELS),build/ci.$(level).log); \
 	signoff run signoff/psf_part.toml --early $(EARLY_DB_psf_part) || status=1; \
 	signoff run signoff/psf_top.toml --early $(EARLY_DB_psf_top) || status=1; \
 	for level in $(LAYOUT_CHECKS); do \
@@ -98,29 +89,22 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS) $(REVB)/.tree $
 	if [[ -n "$(wildcard tools/eqcheck.mk)" && -n "$(LAYOUT_CHECKS)" ]]; then \
 	  $(MAKE) --no-print-directory eqcheck || status=1; \
 	fi; \
-	for level in $(REVB_LAYOUT_CHECKS); do \
-	  python3 scripts/check_route.py $$level --eco $(REVB_BUILD)/$$level || status=1; \
-	done; \
-	if [[ -n "$(wildcard tools/eqcheck.mk)" && -n "$(REVB_LAYOUT_CHECKS)" ]]; then \
-	  $(REVB_MAKE) eqcheck || status=1; \
-	fi; \
 	if [[ -n "$(wildcard tools/sim.mk)" ]]; then \
 	  $(MAKE) --no-print-directory sim xcheck || status=1; \
 	fi; \
 	exit $$status
 
-# full sign-off of both levels of release 1.0 and of revision B, the partitions first, then the tops
-# beside the project's own checks of the finished layouts: floorplan, scan, spares and decap,
-# routing, flat timing and clk, equivalence, the strict antenna deck, the Metal1 pin grid, the
-# hand-off timing models against the routed layout, scan shift, self-test and TAP on the routed
-# netlists, the four-state reset check, and revision B's change lists against the 1.0 layouts.
-# Revision B's sign-off compares the committed hand-off views with the ones built for it.
+# full sign-off of both levels, the partition first, then the top beside the project's own checks
+# of the finished layouts: floorplan, scan, spares and decap, routing, flat timing and clk,
+# equivalence, the strict antenna deck, the Metal1 pin grid, the hand-off timing models against
+# the routed layout, the hand-off SDCs read in a clean session, scan shift, self-test and TAP on
+# the routed netlists, and the four-state reset check.
 # The top's DRC runs the kit's decks side by side over the whole die, at 8 to 27 GB each, so its
 # sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3. With
 # swap beside the memory, SIGNOFF_CORES_psf_top=4 shortens it. The project's own checks read only
 # the finished layouts, so they run beside the top's sign-off, whose report follows theirs.
 SIGNOFF_CORES_psf_top ?= 3
-SIGNOFF_CORES_psf_part ?= 7
+SIGNOFF_CORES_psf_part ?= 12
 
 # Recording is a deliberate step: make signoff RECORD=1 writes the run's main figures into
 # runs/signoff.csv, after a change that is meant to move them. Without it, the sign-off
@@ -129,19 +113,12 @@ RECORD ?=
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_part.gds build/psf_top/final.def build/psf_top/final.gds \
-  $(ROUTE_FIGURES) $(HANDOFF_VIEWS) $(HANDOFF_MAPS) revb-layout revb-handoff
+  $(ROUTE_FIGURES) $(HANDOFF_VIEWS) $(HANDOFF_MAPS)
 	status=0; \
-	signoff run signoff/psf_part.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_part) > build/signoff.psf_part.log 2>&1 & \
-	part=$$!; \
-	signoff run signoff/psf_part_revb.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_part) > build/signoff.psf_part-revb.log 2>&1 & \
-	part_revb=$$!; \
-	wait $$part || status=1; \
-	wait $$part_revb || status=1; \
-	cat build/signoff.psf_part.log build/signoff.psf_part-revb.log; \
+	signoff run signoff/psf_part.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_part) > build/signoff.psf_part.log 2>&1 || status=1; \
+	cat build/signoff.psf_part.log; \
 	signoff run signoff/psf_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top.log 2>&1 & \
 	top=$$!; \
-	signoff run signoff/psf_top_revb.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES_psf_top) > build/signoff.psf_top-revb.log 2>&1 & \
-	top_revb=$$!; \
 	for level in $(LEVELS); do \
 	  python3 scripts/check_floorplan.py $$level --def build/$$level/final.def --floorplan build/$$level/floorplan.def \
 	    --final || status=1; \
@@ -151,13 +128,10 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	$(MAKE) --no-print-directory eqcheck || status=1; \
 	$(MAKE) --no-print-directory antenna-check || status=1; \
 	$(MAKE) --no-print-directory offgrid-check || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-check handoff-read-check || status=1; \
 	$(MAKE) --no-print-directory scan-sim gls gls-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-plan || status=1; \
-	$(MAKE) --no-print-directory revb-checks || status=1; \
 	wait $$top || status=1; \
-	wait $$top_revb || status=1; \
-	cat build/signoff.psf_top.log build/signoff.psf_top-revb.log; \
+	cat build/signoff.psf_top.log; \
 	exit $$status
 
 # The kit's memories have Metal1 pins off the 5 nm grid, and the top's DRC takes the partitions,

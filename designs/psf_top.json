@@ -82,7 +82,8 @@
       "+test=tap",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=u_part2.u_tpl_b",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=unresolved"
     ]
   },
   "spec": "doc/spec.rst",

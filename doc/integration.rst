@@ -315,19 +315,15 @@ south edge were cut back to it and the TopVia1 vias of the bottom rail moved up 
 How it is made
 ~~~~~~~~~~~~~~
 
-The RTL, model and testbench of revision B are the patch ``eco/revb.patch``. ``make`` copies the
-committed tree to ``build/revb`` and applies the patch there (``scripts/revb_tree.py``), and
-revision B's synthesis, layout and checks run in that copy. Release 1.0 is still built in
-``build/`` from the unpatched tree, so its database is the one that was signed off.
+Release 1.1 is built from its own commit, 8092d8d. There the RTL, model and testbench of
+revision B are the patch ``eco/revb.patch`` on the release 1.0 tree, ``make`` applies it to a copy
+of the tree in ``build/revb``, and each level's change is a change list
+(``eco/psf_part_revb.eco``, ``eco/psf_top_revb.eco``) that the ECO stage applies to the 1.0
+layout, written from the 1.0 netlist and DEF by ``scripts/eco_plan.py``. Since release 1.1 the
+mainline's RTL, model and testbench hold revision B's function directly, and its layout is made
+anew by the flow; the patch, the change lists and their scripts stay in commit 8092d8d.
 
-Each level's change is a change list, ``eco/psf_part_revb.eco`` and ``eco/psf_top_revb.eco``.
-``scripts/eco_plan.py`` writes them from the 1.0 netlist and DEF of the level. It finds the 1.0
-nets that carry the signals the change needs by simulating the netlist's logic against their
-functions (for example, the net that is high exactly when a REG_READ of STATUS is served), and
-takes the free spare cells nearest to where they are needed. ``make eco-plan`` writes the lists
-again from the rebuilt 1.0 layouts and fails if they differ from the committed ones.
-
-The ECO stage of revision B (``flow/psf_part/revb.tcl``, ``flow/psf_top/revb.tcl`` with
+In that commit, the ECO stage of revision B (``flow/psf_part/revb.tcl``, ``flow/psf_top/revb.tcl`` with
 ``flow/eco_apply.tcl``) starts from the 1.0 eco database of the level. It checks every
 ``expect`` and ``cell`` line of the list before it changes anything, so a list made for another
 layout stops the stage. It then opens an incremental global route, moves the listed pins to
@@ -337,7 +333,7 @@ among them), and routes those nets again with ``global_route -end_incremental`` 
 is made again only where the new wires went. The partition's views are written from revision
 B's layout, and the top's ECO reads them.
 
-The sign-off configuration of each level has a variant for revision B (``psf_part-revb``,
+In that commit, the sign-off configuration of each level has a variant for revision B (``psf_part-revb``,
 ``psf_top-revb``) with the same limits, whose ``[frozen]`` table holds the finished layout to
 the 1.0 one: the same cells in the same places, the same pins, outline and clock tree (apart
 from the one new register's clock pin), and changes only on the listed layers.

@@ -61,9 +61,9 @@ Release 1.1
 
 Release 1.1 of the pulse-timing back end is commit 8092d8d. It is revision B of the block: release
 1.0 with the partition's STATUS[9] UNRESOLVED flag and the top's ID 0x0000_0000_5053_4602, made
-as a metal-only change on the spare cells of the 1.0 layout. The same tree still builds release
-1.0: ``make`` builds it in ``build/`` from the unpatched RTL, and revision B in ``build/revb``
-from ``eco/revb.patch``.
+as a metal-only change on the spare cells of the 1.0 layout. Its commit also builds release
+1.0: there ``make`` builds 1.0 in ``build/`` from the unpatched RTL, and revision B in
+``build/revb`` from ``eco/revb.patch``.
 
 What changed from 1.0
 ---------------------
@@ -73,7 +73,8 @@ What changed from 1.0
   cleared by a write to CTRL with bit 1 (CLEAR_UNRESOLVED) set or by ``rst_n``; a set wins over
   a clear in the same cycle. The top's ID reads 0x0000_0000_5053_4602. The RTL, the model and
   the testbench change by ``eco/revb.patch``; the bench's new run ``unresolved`` and new checks
-  in six other runs each fail on one of the 18 wrong-RTL patches in ``eco/faults``.
+  in six other runs each fail on one of the 18 wrong-RTL patches in ``eco/faults`` (now
+  ``tests/faults``, applied to the mainline by ``make faults``).
 - Partition layout: 13 spare cells in 6 clusters take the new logic. The STATUS[9] register is a
   spare scan flop, clocked from the ungated clock-tree leaf of its scan neighbour, reset like
   the CTRL enable register, and stitched into the eighth scan chain (537 flops). 34 nets are

@@ -786,8 +786,9 @@ meet, gives that case and the cycle from which a STATUS read sees the flag.
 
 Revision B is made as a metal-only change of release 1.0. The new flop and its gates are taken
 from the spare cells that 1.0 placed in each partition, and the ID bits of the top are changed
-the same way, so every base layer stays as it was signed off. The RTL, model and testbench of
-revision B are kept as the patch ``eco/revb.patch`` on top of the release 1.0 tree.
+the same way, so every base layer stays as it was signed off. In release 1.1's commit the RTL,
+model and testbench of revision B are a patch on the release 1.0 tree. Since then the mainline
+holds them directly and lays the block out anew.
 
 The testbench run ``unresolved`` (``+test=unresolved``) checks the flag on windows of pad 3. It
 stays 0 after clean pulses and resolved pairs, sets in the partition that sends an unresolved

@@ -160,6 +160,23 @@ def result_word(part_id, pad, ts, result, walk):
                        result.flags)
 
 
+def unresolved_next(unresolved, word=None, clear=False):
+    """STATUS.UNRESOLVED after one clk cycle with an optional result word sent and an optional
+    CTRL write with CLEAR_UNRESOLVED. A new unresolved result wins over a clear in the same cycle."""
+    if word is not None and (word >> 63) & 1:
+        return 1
+    if clear:
+        return 0
+    return unresolved
+
+
+def unresolved_after(cycles, unresolved=0):
+    """STATUS.UNRESOLVED after a sequence of (result word or None, clear) pairs, one a clk cycle."""
+    for word, clear in cycles:
+        unresolved = unresolved_next(unresolved, word, clear)
+    return unresolved
+
+
 # window beats
 
 def pack_window(ts, pad, samples, header_extra=0):
@@ -216,6 +233,7 @@ class Partition:
         self.part_id = part_id
         self.node = part_id + 1
         self.enable = 0
+        self.unresolved = 0
         self.thresh = [0xFFFFFFFF] * PADS
         self.switch = [0x7FFF] * PADS
         self.tpl_a = [0] * 512
@@ -230,6 +248,7 @@ class Partition:
         if op == OP_REG_WRITE:
             if address == REG_CTRL:
                 self.enable = data & 1
+                self.unresolved = unresolved_next(self.unresolved, clear=bool(data & 2))
             elif REG_THRESH <= address < REG_THRESH + PADS:
                 self.thresh[address - REG_THRESH] = data & 0xFFFFFFFF
             elif REG_SWITCH <= address < REG_SWITCH + PADS:
@@ -266,7 +285,9 @@ class Partition:
         ts, pad, samples = unpack_window(beats)
         result = fit_window(samples, self.templates(pad), self.thresh[pad],
                             to_signed(self.switch[pad], 16))
-        return result_word(self.part_id, pad, ts, result, self.walk_table(pad)), result
+        word = result_word(self.part_id, pad, ts, result, self.walk_table(pad))
+        self.unresolved = unresolved_next(self.unresolved, word)
+        return word, result
 
 
 # self-test
@@ -339,6 +360,24 @@ def selftest(flip_bit=None):
     samples[11] = 40
     result = fit_window(samples, templates, 1000, 0x7FFF)
     check("unresolved flags", result.flags, 3)
+
+    # STATUS.UNRESOLVED over results and clears
+    single = pack_result(3, 0, 0, 6, 0, 0)
+    pair = pack_result(3, 0, 0, 6, 3, 1)
+    unresolved = pack_result(3, 0, 0, 6, 3, 3)
+    check("unresolved after single and pair", unresolved_after([(single, False), (pair, False)]), 0)
+    check("unresolved set", unresolved_after([(pair, False), (unresolved, False)]), 1)
+    check("unresolved held", unresolved_after([(unresolved, False), (single, False), (pair, False),
+                                               (None, False)]), 1)
+    check("unresolved cleared", unresolved_after([(unresolved, False), (None, True)]), 0)
+    check("unresolved set wins", unresolved_after([(None, True), (unresolved, True)]), 1)
+    check("unresolved set after clear", unresolved_after([(None, True), (unresolved, False)]), 1)
+    partition = Partition(2)
+    partition.unresolved = 1
+    partition.apply_frame(frame_header(3, OP_REG_WRITE), REG_CTRL, 1)
+    check("clear bit 0 keeps unresolved", (partition.unresolved, partition.enable), (1, 1))
+    partition.apply_frame(frame_header(3, OP_REG_WRITE), REG_CTRL, 2)
+    check("clear bit 1 ends unresolved", (partition.unresolved, partition.enable), (0, 0))
 
     # shape switch on the peak
     check("shape at switch", shape_select([0] * 15 + [500], 500), 1)

@@ -23,6 +23,7 @@ module psf_cfg
   output logic [PADS-1:0][TARGET_W-1:0]    switch_level,
   input  logic [7:0]                       queue_count,
   input  logic                             engine_busy,
+  input  logic                             result_unresolved,
 
   // held memory access
   output logic                             mem_write,
@@ -63,6 +64,7 @@ module psf_cfg
   logic [63:0] reg_rdata;
   logic [63:0] finish_rdata;
   logic        hold_clk;
+  logic        status_unresolved;
 
   // command decode
   assign start = cmd_valid & (state == IDLE);
@@ -106,6 +108,17 @@ module psf_cfg
       ctrl_enable <= 1'b0;
     else if (reg_write && cmd_addr == 16'h0000)
       ctrl_enable <= cmd_wdata[0];
+  end
+
+  // unresolved result seen
+  // A new unresolved result wins over a clear in the same cycle, so that none goes unreported.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      status_unresolved <= 1'b0;
+    else if (result_unresolved)
+      status_unresolved <= 1'b1;
+    else if (reg_write && cmd_addr == 16'h0000 && cmd_wdata[1])
+      status_unresolved <= 1'b0;
   end
 
   // per-pad registers
@@ -155,7 +168,7 @@ module psf_cfg
     if (cmd_addr == 16'h0000)
       reg_rdata[0] = ctrl_enable;
     else if (cmd_addr == 16'h0001)
-      reg_rdata[8:0] = {engine_busy, queue_count};
+      reg_rdata[9:0] = {status_unresolved, engine_busy, queue_count};
     else if (thresh_hit)
       reg_rdata[THRESH_W-1:0] = thresh[index];
     else if (switch_hit)

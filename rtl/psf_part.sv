@@ -166,6 +166,7 @@ module psf_part
   logic                           walk_grant;
   logic                           walk_cfg_done;
   logic [31:0]                    walk_rdata;
+  logic                           result_unresolved;
 
   // reset synchronizers
   psf_reset_sync u_core_reset (
@@ -421,6 +422,7 @@ module psf_part
   );
 
   // configuration ring and registers
+  assign result_unresolved = out_valid & out_ready & out_data[63];
   assign node_id = {1'b0, part_id} + 3'd1;
 
   psf_ring_node u_ring_node (
@@ -456,6 +458,7 @@ module psf_part
     .switch_level(switch_level),
     .queue_count (queue_count),
     .engine_busy (engine_busy),
+    .result_unresolved(result_unresolved),
     .mem_write   (mem_write),
     .mem_addr    (mem_addr),
     .mem_wdata   (mem_wdata),

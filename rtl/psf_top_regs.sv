@@ -12,7 +12,7 @@ module psf_top_regs
   input  logic [9:0]  result_level
 );
 
-  localparam logic [63:0] ID = 64'h0000_0000_5053_4601;
+  localparam logic [63:0] ID = 64'h0000_0000_5053_4602;
 
   logic [63:0] read_value;
 

@@ -28,10 +28,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
     parser.add_argument("--results", help="the level's results folder (default build/LEVEL)")
-    parser.add_argument("--eco", metavar="RESULTS", help="check a metal-only ECO's routes in this results folder instead")
     args = parser.parse_args()
-    if args.eco:
-        return check_eco(args.level, Path(args.eco))
     results = Path(args.results or ROOT / "build" / args.level)
     keys = pending_keys()
     failed = 0
@@ -97,49 +94,6 @@ def main():
             item(sum(antennas) == 0, "antennas", f"{sum(antennas)} violations after the detailed route")
 
     print(f"{args.level} route: {'FAIL' if failed else 'PASS'} ({failed} failed)")
-    return 1 if failed else 0
-
-
-def check_eco(level, results):
-    """Router DRC and antennas after the ECO's detailed route, and slack on the finished layout."""
-    failed = 0
-
-    def item(ok, name, detail):
-        nonlocal failed
-        failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<20} {detail}")
-
-    drc = results / "eco_drc.rpt"
-    if not drc.exists():
-        item(False, "router DRC", f"no {drc}")
-    else:
-        text = drc.read_text().strip()
-        item(not text, "router DRC", f"{text.count('violation type')} violations in {drc.name}" if text else "empty report")
-    log = results / "revb.log"
-    if not log.exists():
-        item(False, "ECO log", f"no {log}")
-    else:
-        lines = log.read_text().splitlines()
-        ends = [i for i, line in enumerate(lines) if re.search(r"\bdetailed_route: wall", line)]
-        tail = lines[ends[-1]:] if ends else []
-        antennas = [int(match.group(1)) for line in tail for match in [ANTENNA_LINE.search(line)] if match]
-        if len(antennas) < 2:
-            item(False, "antennas", "no check after the ECO's detailed route")
-        else:
-            item(sum(antennas) == 0, "antennas", f"{sum(antennas)} violations after the ECO's detailed route")
-    finish = results / "finish.log"
-    slack = {}
-    if finish.exists():
-        for line in finish.read_text().splitlines():
-            match = re.match(r"^worst slack (max|min) (\S+)$", line.strip())
-            if match:
-                slack[match.group(1)] = float(match.group(2))
-    for kind, name in (("max", "setup"), ("min", "hold")):
-        if kind not in slack:
-            item(False, f"{name} slack", f"no figure in {finish}")
-        else:
-            item(slack[kind] >= 0.0, f"{name} slack", f"WNS {slack[kind]:+.3f} ns on the finished layout")
-    print(f"{level} ECO route: {'FAIL' if failed else 'PASS'} ({failed} failed)")
     return 1 if failed else 0
 
 

@@ -1,4 +1,4 @@
-# Checks of the partition shared by release 1.0 and revision B
+# Checks of the partition, included by its sign-off configuration
 
 # modes
 [[mode]]

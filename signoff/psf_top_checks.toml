@@ -1,4 +1,4 @@
-# Checks of the top shared by release 1.0 and revision B
+# Checks of the top, included by its sign-off configuration
 
 # modes
 [[mode]]

@@ -9,27 +9,28 @@ partitions (`psf_part`, `u_part0` to `u_part3`) under a shared top (`psf_top`), 
 
 ![Finished top level](doc/layout_psf_top.png)
 
-The finished top of revision B: the four partitions, `u_rbuf` in the south strip, the top's rows
-(blue) with its cells (green), its spare clusters (magenta) with the cells that revision B uses
-(yellow), and the pins. The partition is in `doc/layout_psf_part.png`.
+The finished top of release 1.1: the four partitions, `u_rbuf` in the south strip, the top's rows
+(blue) with its cells (green), its spare clusters (magenta) with the cells that its metal-only
+change uses (yellow), and the pins. The partition is in `doc/layout_psf_part.png`.
 
-**Status: release 1.1 (commit 8092d8d) signed off at both levels; release 1.0 (commit 3f85541)
-signed off and still built from this tree.** Release 1.1 is revision B, a metal-only change of
-release 1.0 on its spare cells (13 in each partition, 3 at the top): the partition's STATUS[9]
-UNRESOLVED flag, the top's ID 0x0000_0000_5053_4602, the top's TopMetal1 supply shapes moved
-inside the die, and hand-off SDCs that stand alone. Its release run, one `make signoff` without
-recording and one `make handoff` on a fresh checkout of 8092d8d with an empty `build/` (runs
-part-12, top-11, part-b2, top-b3), ended SIGNOFF PASS for release 1.0 and revision B at both
-levels, with the `frozen` check passing at both levels of revision B (no cell added, removed or
-moved) and every own check passing. To rebuild release 1.0, check out 3f85541 with an empty
-`build/` and run `make signoff` and `make handoff`, or run `make` in this tree, which builds 1.0
-in `build/` and revision B in `build/revb`. One implementation target stands as a listed miss:
-the partition's global routing ends a few tracks over before the detailed router clears it.
+**Status: release 1.1 (commit 8092d8d) and release 1.0 (commit 3f85541) are signed off at both
+levels. The mainline now holds release 1.1's function as its RTL and lays both levels out anew,
+towards release 2.0, a lower-power layout of the same function. That work is not signed off.**
+Release 1.1 is revision B, a metal-only change of release 1.0 on its spare cells (13 in each
+partition, 3 at the top): the partition's STATUS[9] UNRESOLVED flag, the top's ID
+0x0000_0000_5053_4602, the top's TopMetal1 supply shapes moved inside the die, and hand-off SDCs
+that stand alone. Its release run, one `make signoff` without recording and one `make handoff`
+on a fresh checkout of 8092d8d with an empty `build/` (runs part-12, top-11, part-b2, top-b3),
+ended SIGNOFF PASS for release 1.0 and revision B at both levels. To rebuild release 1.1, check
+out 8092d8d with an empty `build/` and run `make signoff` and `make handoff` (that commit builds
+1.0 in `build/` and 1.1 in `build/revb`); to rebuild release 1.0 alone, do the same with
+3f85541. One implementation target stands as a listed miss in both releases: the partition's
+global routing ends a few tracks over before the detailed router clears it.
 Notes: `doc/release.rst`, `doc/integration.rst`.
 
 ## Targets and results
 
-The figures are from the release run of release 1.1 on 8092d8d: runs part-12 and top-11 for
+The figures are those of the released layouts, from the release run of release 1.1 on 8092d8d: runs part-12 and top-11 for
 release 1.0 (equal to those of the 1.0 release run part-10 and top-9 on 3f85541), part-b2 and
 top-b3 for revision B, and the own checks of the same `make signoff`.
 Setup is at the slow corner (1.08 V, 125 C), hold at the fast corner.
@@ -65,42 +66,46 @@ sign-off reports are in `runs/signoff/`.
 
 ## Closed and open
 
-Closed: the specification, interface and design review (`doc/`); the RTL of both levels
-(frozen at commit 42cee86 for release 1.0) with its reference model and vectors; the
-self-checking testbench; the layout flow of both levels to a routed, filled and merged GDS, with
-an ECO stage and the hand-off views; release 1.0 (commit 3f85541); release 1.1 (commit 8092d8d),
-which is revision B as a metal-only ECO of 1.0 (`eco/`, made by `make` in `build/revb`), with
-its own sign-off configurations, change lists, views under `views/` and notes
-(`doc/integration.rst`, section Revision B); stand-alone hand-off SDCs; the project's own
-checks, each seen to fail once on a bad input.
+Closed: the specification, interface and design review (`doc/`); the RTL of both levels with
+its reference model and vectors; the self-checking testbench; the layout flow of both levels to
+a routed, filled and merged GDS, with an ECO stage and the hand-off views; release 1.0 (commit
+3f85541); release 1.1 (commit 8092d8d), revision B as a metal-only ECO of 1.0, with its views
+under `views/` and notes (`doc/integration.rst`, section Revision B); stand-alone hand-off SDCs;
+the project's own checks, each seen to fail once on a bad input. Since 8092d8d, the mainline's
+RTL, model, testbench and run list are revision B's, and `make` builds that function in
+`build/` with no patched copy; the testbench is held at release 1.1's content.
 
 Open:
 
-- `psf_part_global_route_overflow` (in `signoff/pending`): the partition's global routing ends
-  6 tracks over the adjusted capacity at the first route and 7 after the repairs, all on Metal2
-  with free tracks, before the detailed router ends with no violation; 27 layout trials did not
-  reach zero, and the outline is fixed since RTL freeze.
-- Weaknesses of the hand-off views, in the integration notes: the LEF obstruction still starts
-  0.22 um below the die's south edge (the bottom row's VSS rail, which a metal-only change can't
-  move; revision B brought TopMetal1 inside the die); the kit's extraction rules hold one model,
-  so each level has one SPEF for both corners; the Liberty models leave out the reset bounds that
-  the constraints set with `-to`.
-- The top's static drop uses 0.93% of its 1.0% share, and its hold slack is +0.035 ns at the
-  fast corner: both met, with little margin.
+- Release 2.0: lower power on a new layout of revision B's function, with own goals of at most
+  43.5 mW a partition and 182.3 mW for the block over the sustained workload (85% of release
+  1.1's), both levels laid out anew with every shape inside the die, and new hand-off views. The
+  mainline's layout is not signed off yet, and `runs/signoff.csv` still holds release 1.0's
+  recorded figures for `psf_part` and `psf_top`.
+- `psf_part_global_route_overflow` (in `signoff/pending`): in both releases the partition's
+  global routing ends 6 tracks over the adjusted capacity at the first route and 7 after the
+  repairs, all on Metal2 with free tracks, before the detailed router ends with no violation;
+  27 layout trials did not reach zero. The mainline's first layout gives the same figures.
+- Weaknesses of the released hand-off views, in the integration notes: the LEF obstruction
+  starts 0.22 um below the die's south edge (the bottom row's VSS rail, which a metal-only
+  change can't move); the kit's extraction rules hold one model, so each level has one SPEF for
+  both corners; the Liberty models leave out the reset bounds that the constraints set with
+  `-to`.
+- In release 1.1, the top's static drop uses 0.93% of its 1.0% share, and its hold slack is
+  +0.035 ns at the fast corner: both met, with little margin.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make synth`, `make place`, `make cts route gds` | synthesis, then the layout stages of both levels of release 1.0 into `build/` |
-| `make revb-layout`, `make revb-handoff` | revision B: the patched tree in `build/revb`, its ECO on the 1.0 layouts, and its hand-off views |
-| `make handoff` | the hand-off views of release 1.0 into `build/handoff/` |
-| `make bench`, `make revb-bench` | the testbench's runs in Verilator, for release 1.0 and for revision B |
-| `make eco-plan`, `make revb-faults` | the change lists written again from the 1.0 layouts and compared; the wrong-RTL patches of revision B against its bench |
-| `make test` | the CI test (`.ci/run` calls it): the sign-off command's source checks of both revisions, both layouts through detailed routing with revision B's ECO, and the own checks of the routed levels |
-| `make signoff` | the whole sign-off of both levels of release 1.0 and of revision B beside the own checks; `RECORD=1` writes the figures into `runs/signoff.csv`, and without it the record check compares with them |
+| `make synth`, `make place`, `make cts route gds` | synthesis, then the layout stages of both levels into `build/` |
+| `make handoff` | the hand-off views into `build/handoff/` |
+| `make bench` | the testbench's runs in Verilator |
+| `make faults` | the wrong-RTL patches in `tests/faults` against the bench, each of which must fail it |
+| `make test` | the CI test (`.ci/run` calls it): the sign-off command's source checks, both layouts through detailed routing, and the own checks of the routed levels |
+| `make signoff` | the whole sign-off of both levels beside the own checks; `RECORD=1` writes the figures into `runs/signoff.csv`, and without it the record check compares with them |
 
 The project needs the `signoff` command, the tools named in `tools/README.rst`, Verilator,
 OpenROAD, KLayout, Python 3, git and patch. Make `build/` a link to a folder outside the checkout
 to keep results across fresh clones; CI starts with an empty one. On this machine (15 cores,
-47 GB) `make signoff` takes about 110 for both revisions minutes from an empty `build/`, and CI about 13.
+47 GB) `make signoff` took about 110 minutes for both revisions of release 1.1 from an empty `build/`, and CI about 13.
