@@ -113,20 +113,8 @@ $(PART_DIR)/route.odb $(PART_DIR)/route.def &: flow/psf_part/route.tcl $(PART_SE
 # only what fails, so with nothing to fix its database is the routed one.
 ECO_FLOW := flow/eco_steps.tcl
 
-ifeq ($(REVISION),b)
-# Revision B is made in a patched copy of the tree: its ECO stage applies the level's change list to
-# the 1.0 layout in $(BASE_BUILD), and finishing follows as for 1.0.
-ifeq ($(BASE_BUILD),)
-$(error revision B needs BASE_BUILD, the build folder of release 1.0)
-endif
-REVB_FLOW := flow/eco_apply.tcl $(STAGE_FLOW)
-
-$(PART_DIR)/eco.odb $(PART_DIR)/eco.def $(PART_DIR)/eco.rpt &: flow/psf_part/revb.tcl eco/psf_part_revb.eco $(REVB_FLOW) $(PART_SETUP) $(BASE_BUILD)/psf_part/eco.odb
-	$(call run_stage,psf_part,flow/psf_part/revb.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC),BASE_RESULTS_DIR=$(BASE_BUILD)/psf_part ECO_CHANGES=eco/psf_part_revb.eco,revb)
-else
 $(PART_DIR)/eco.odb $(PART_DIR)/eco.def $(PART_DIR)/eco.rpt &: flow/psf_part/eco.tcl $(ECO_FLOW) $(PART_SETUP) $(STAGE_FLOW) $(PART_DIR)/route.odb
 	$(call run_stage,psf_part,flow/psf_part/eco.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC))
-endif
 
 $(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(PART_DIR)/eco.odb
 	$(call run_stage,psf_part,flow/finish.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_LAYOUT_SDC),,finish)
@@ -163,13 +151,8 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/psf_top/cts.tcl $(TOP_SETUP) $(STA
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/psf_top/route.tcl $(TOP_SETUP) $(STAGE_FLOW) $(TOP_DIR)/cts.odb
 	$(call run_stage,psf_top,flow/psf_top/route.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
 
-ifeq ($(REVISION),b)
-$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.rpt &: flow/psf_top/revb.tcl eco/psf_top_revb.eco $(REVB_FLOW) $(TOP_SETUP) $(BASE_BUILD)/psf_top/eco.odb $(PART_VIEWS)
-	$(call run_stage,psf_top,flow/psf_top/revb.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS) BASE_RESULTS_DIR=$(BASE_BUILD)/psf_top ECO_CHANGES=eco/psf_top_revb.eco,revb)
-else
 $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def $(TOP_DIR)/eco.rpt &: flow/psf_top/eco.tcl $(ECO_FLOW) $(TOP_SETUP) $(STAGE_FLOW) $(TOP_DIR)/route.odb
 	$(call run_stage,psf_top,flow/psf_top/eco.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS))
-endif
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/finish.tcl flow/fill.json $(STAGE_FLOW) $(TOP_DIR)/eco.odb
 	$(call run_stage,psf_top,flow/finish.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_LAYOUT_SDC),$(TOP_VARS),finish)
