@@ -21,6 +21,7 @@ include tools/synth.mk
 include mk/gls.mk
 include mk/antenna.mk
 include mk/faults.mk
+include mk/power.mk
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
