@@ -10,6 +10,10 @@ alone before the layout was judged, with the figures the layout then gave. Cases
 from a review of revision B, worked from the requirements, the revision B section of the
 specification with its interface rows, and the plan of the metal-only change (spare cells, change
 lists, routed lengths, the register's clock, reset and scan) before the layout was signed off.
+Cases E1 to E10 come from a review of the release 2.0 power plan (specification, section Release
+2.0 power plan), worked from the requirements, the specification and the interface
+specification alone before any RTL changed. The plan was then fixed as the specification now
+gives it.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +227,84 @@ lists, routed lengths, the register's clock, reset and scan) before the layout w
      - risk
      - The top's sign-off times it with the rest.
      - sign-off timing of ``psf_top-revb``
+   * - E1
+     - With eight lanes, which the Throughput section still allows, every correlation step uses
+       all eight phases, so a read that enables one macro leaves half the lanes with stale words.
+     - fault
+     - The split follows the number of halves: with one half every read enables both macros.
+       The design is built with four lanes.
+     - the testbench's runs at four lanes (``make bench``, sign-off bench); eight lanes is not
+       built or run
+   * - E2
+     - A configuration read of a template memory would return ``pin_a``'s last engine word if
+       the read data came from the gated pin registers.
+     - note
+     - No change: the template port captures a configuration read in its own registers, on
+       the configuration read, and P1 leaves them as they are. The plan's case table now says
+       so.
+     - testbench runs that read templates back over the ring (sign-off bench)
+   * - E3
+     - A pin gate one cycle early, or the macro decode one cycle late, loses the last word of a
+       burst or sends the step-14 read to the wrong macro. Every such error falls on k = 0,
+       14 or 15, or on a first word, which a test with templates that are zero there would not
+       see.
+     - risk
+     - The specification gives the cycle of each request and gate (pin gate in the cycle after
+       the read). The testbench's templates are nonzero at k = 0 (phases 0 to 3), 14 and 15,
+       and differ between phases, shapes and pads, and every result is compared with the
+       reference model.
+     - testbench runs ``clean``, ``workload``, ``mixed`` and the others (sign-off bench, RTL and
+       netlist)
+   * - E4
+     - If ``bist_men`` sat with the operation registers, which have no reset, ``rst_n`` in
+       mid-March would leave it high and the next run could open the port with ``A_BIST_MEN``
+       high.
+     - note
+     - No change: ``bist_en`` and ``bist_men`` are sequencer registers with the asynchronous
+       reset, on the sequencer's gate. The case table now names them.
+     - testbench's MBIST runs with reset in mid-test; MBIST gate-level run on the final
+       netlist
+   * - E5
+     - Registers at a macro's pins behind a gate can't share the macro's leaf, so the clock
+       lead of 0.2 to 0.4 ns that the read path needs rests on two branches.
+     - risk
+     - The flow sets the memories' leads after the tree against the registers at their pins,
+       gated or not, as it did for the gated ``pin_a`` and ``pin_b`` of 1.1, and sign-off times
+       every macro path at both corners.
+     - sign-off timing at both levels; flat timing
+   * - E6
+     - Four partitions that just meet 43.5 mW with the top at 8.9 mW give 182.9 mW, over the
+       block's 182.3 mW goal.
+     - note
+     - Both goals are checked, each at its own level. The expected figures (about 40 and 170
+       mW) meet both.
+     - ``power_mw`` goals of both levels' sign-off
+   * - E7
+     - An obstruction over the whole partition on every layer would keep the top's grid out of
+       the partitions.
+     - note
+     - No change: the partition's abstract obstructs Metal1 to TopMetal1 only, as in 1.1, and
+       the die-sized obstruction the plan asks for is the top's hand-off abstract. The plan's
+       floorplan paragraph now says so.
+     - top's flow and sign-off (supplies connected, LVS); die extent check of both levels
+   * - E8
+     - One attempt at the partition's global-route overflow is fewer than the three that the
+       requirements ask for before a miss is listed.
+     - note
+     - The miss was listed after 27 attempts in release 1.0. The new layout gets one more at
+       the cause, recorded with its figures.
+     - route check; run record of the attempt
+   * - E9
+     - A one-row core margin at the top's south edge seemed to take a row from the 37.8 um gap
+       over ``u_rbuf``, and the north ground strap had to move.
+     - note
+     - No change: only the edge band's rows move up, ``u_rbuf`` and the partitions keep their
+       places, and the north straps stay where they were.
+     - floorplan check; sign-off DRC (TM2.bR) and IR of the top
+   * - E10
+     - The enable budget left out the uncertainty and OCV, and the MBIST ``run`` comes from a
+       register near the partition's south pins.
+     - note
+     - The budget is written out in the specification. The sign-off's timing checks every
+       gate's enable in every mode.
+     - sign-off timing at both levels

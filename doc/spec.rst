@@ -805,3 +805,127 @@ leave it at 0. The ``clean``, ``workload`` and ``mixed`` runs also read the flag
 partition at their end, the ``burst``, ``ring`` and ``backup`` runs read it as 0, and the ``ring``
 run reads the new ID. The reference model gives the flag after a sequence of results and clears
 (``unresolved_after`` in ``model/psf_model.py``), and its self-test covers the same cases.
+
+Release 2.0 power plan
+----------------------
+
+Release 2.0 keeps revision B's function, registers and identifiers and lowers the power of the
+sustained pileup workload on a new layout of both levels. The goal is 85% of release 1.1's power
+over the same window: at most 43.5 mW a partition (51.22 mW in 1.1) and 182.3 mW for the block
+(214.55 mW). The measurement stays as it was for 1.1: the power check's mode, corner, workload run
+and window, the clock period and the activity source.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power check of release 1.1's partition (run part-b2) gives 41.8 mW internal, 9.4 mW switching
+and 0.02 mW leakage. By cell class it is 23.6 mW in registers, 13.1 mW in the macros, 9.5 mW in
+the clock network and 5.0 mW in logic. An ungated register costs about 5 uW at 128 MHz whether
+its data changes or not, nearly all of it at its clock pin. The five largest items are these.
+
+=====================================  ========  ==============================================
+item                                   mW        cause
+=====================================  ========  ==============================================
+``u_tpl_a`` and ``u_tpl_b`` reads      12.7      every engine read enables both macros, but
+                                                 each read uses the word of one of them only
+clock network                          9.4       1,290 buffers, most under ungated registers
+fit lanes' registers                   10.3      busy through the whole window, already gated
+                                                 where they hold data (kept points)
+MBIST engines, four                    3.3       580 registers clocked in every cycle while
+                                                 no self-test runs (``dout_q`` follows the
+                                                 macro's output on every template read)
+walk unit and output FIFO              2.9       577 registers loaded or shifted in every
+                                                 cycle, used for one result in about 184
+=====================================  ========  ==============================================
+
+A read of the template macros at 72% of cycles costs 68.9 pJ a macro at the typical corner, which
+is 6.35 mW a macro. In a pass, the reads at steps 0 to 13 and the first-word reads (window,
+``FETCH_LOW``, ``FETCH_HIGH``, and the address-1 read of a new pass) feed phases 0 to 3, which
+only ``u_tpl_a`` holds, and the reads at steps 14 to 29 feed phases 4 to 7, which only ``u_tpl_b``
+holds. The other macro's word is captured in ``pin_a`` or ``pin_b`` and never selected.
+
+Changes
+~~~~~~~
+
+=====  ==================================================================  =============
+item   change                                                              expected
+=====  ==================================================================  =============
+P1     The engine asks for each template macro on its own                  -6.3 mW
+       (``tpl_read_a``, ``tpl_read_b``). A step read whose word lands in
+       half 1 (issued at steps 14 to 29, where step + 2 reaches 16)
+       enables ``u_tpl_b`` only, and every other engine read ``u_tpl_a``
+       only. With eight lanes there is one half, and every read enables
+       both. ``pin_a`` and ``pin_b`` load in the cycle after a read of
+       their own macro, each through its own clock gate.
+P2     Each MBIST engine's registers sit behind clock gates: the              -3.2 mW
+       operation registers load while the port opens or marches,
+       ``dout_q`` and the due expected value on a compare sent, the sent
+       expected value on a compare issued, and the sequencer, with
+       ``bist_en``, ``bist_men`` and the compare flags, whenever it is out
+       of ``IDLE``, asked to run, or holds ``done``, ``fail``,
+       ``finished`` or a compare.
+P3     The output FIFO's three ring entries each load through a gate           -1.0 mW
+       enabled by a write to that entry, and ``out_data`` through one
+       enabled by a new head word.
+P4     In the walk unit, the bin and interpolation registers load only        -1.3 mW
+       while ``busy``, ``capture`` only in the cycle after the walk memory
+       was enabled, the walk memory's address, data and write registers
+       only when the memory is enabled in the next cycle, and the result's
+       intake, pulse and time registers on their own load conditions.
+=====  ==================================================================  =============
+
+All four cut the clock network too, since the tree builder hangs the gated registers below their
+gate, and the same MBIST engine serves ``u_rbuf`` at the top. Together they should take the
+partition to about 40 mW and the block to about 170 mW. Every gate is the existing
+``psf_clock_gate`` wrapper, whose test enable is ``scan_en``, so scan shift clocks every register
+as before and the new registers join the chains.
+
+Each change keeps every value that a port, a register read or a later stage can see. P1 keeps
+the configuration's access to the macros as it is: the engine's two requests together stand
+where ``tpl_read`` stood, so a configuration access still waits for a cycle with no engine read
+of either macro. The request flops are registers at the macro pins, as ``tpl_read`` was, so the
+macros' ``A_MEN`` setup is met the same way. In P2 to P4 a gated register holds its value in a
+cycle where the old register would have loaded one that no later logic reads, which the next
+table works through for the cases that need care.
+
+====================================  ==========================================================
+case                                  what holds
+====================================  ==========================================================
+first cycle after ``rst_n``           every gated register with a reset is reset as before.
+                                      Those without one (``capture``, ``dout_q``, the MBIST
+                                      operation registers, the walk unit's port, bin,
+                                      interpolation and result registers) are read only after
+                                      a load.
+self-test (``bist_run``)              the engine makes no reads, so neither macro is enabled
+                                      by it, and the MBIST engine's gates open from ``run``.
+                                      ``bist_en`` and ``bist_men`` stay in the sequencer with
+                                      its reset, so ``rst_n`` in mid-March drops them.
+scan shift (``scan_en`` = 1)          every gate is open, the chains shift as before
+scan capture                          the gates follow their functional enables
+a template read for configuration     its word is captured by the template port's own
+                                      registers on the configuration read, as before, not by
+                                      ``pin_a`` or ``pin_b``
+a walk-table read for configuration   ``capture`` loads after every enabled cycle of the walk
+                                      memory, a configuration read included
+macro output after a write            not used, as before
+====================================  ==========================================================
+
+The gate enables come from registers or from the state compare of the same cycle, as the
+existing gates' do. The latch in ``sg13g2_slgcp_1`` is open while the clock is low, so an enable
+must settle before the rising edge at the gate: each enable path has 7.8125 ns less the
+uncertainty (0.23 ns), the lead of the gate's clock over the registers that launch the enable,
+OCV and the gate's setup. The sign-off's timing checks every gate's enable in each mode, the
+MBIST engines' ``run`` from the partition's ``bist_request`` among them.
+
+Floorplan
+~~~~~~~~~
+
+Both levels are laid out anew with the same outlines, and the partitions stay where they are.
+Every shape lies inside its die. The partition's rows already keep a margin on every side. The
+top's core starts a row above the south edge, so the bottom row's rail and its vias no longer
+reach past it, and the top's rows stop four sites short of the east and west edges, where the
+cells' wells and implants reached past the die. The top's hand-off abstract then obstructs
+exactly its die. The partition's abstract is unchanged: it obstructs Metal1 to TopMetal1 over its
+die, and the top's TopMetal2 meets its TopMetal1 pins through TopVia2. The partition's memory arrangement and bands stay as in the Floorplan section, and the
+global-route overflow east of the memory stack at ``u_tpl_b``'s pin edge gets one attempt at its
+cause, from the congestion map of the new layout.
