@@ -30,7 +30,8 @@ module psf_fit_engine
   input  logic [PADS-1:0][TARGET_W-1:0]       switch_level,
 
   // template macros
-  output logic                                tpl_read,
+  output logic                                tpl_read_a,
+  output logic                                tpl_read_b,
   output logic [8:0]                          tpl_addr,
   input  logic [63:0]                         tpl_a_dout,
   input  logic [63:0]                         tpl_b_dout,
@@ -88,7 +89,8 @@ module psf_fit_engine
   first_t                first_source;
   logic                  window_fetched;
   logic                  win_ready_q;
-  logic                  read_pending;
+  logic                  read_a_pending;
+  logic                  read_b_pending;
 
   // window registers
   logic [3:0]            pad;
@@ -156,6 +158,9 @@ module psf_fit_engine
   logic                  proceed;
   logic                  shape_next;
   logic                  read_next;
+  logic                  read_high;
+  logic                  read_a_next;
+  logic                  read_b_next;
   logic [8:0]            address_next;
   logic                  window_fetch;
   logic                  load_corr;
@@ -224,6 +229,14 @@ module psf_fit_engine
     end
   end
 
+  // Each read enables only the macro whose word the lanes take. The step reads
+  // that land in the second half carry phases 4 to 7 from u_tpl_b, and every
+  // other read carries phases 0 to 3 from u_tpl_a. With a single half every
+  // read needs both.
+  assign read_high = (state == RUN) && (step >= STEP_W'(POINTS - 2)) && (step <= LAST_ADDRESS);
+  assign read_a_next = read_next && ((HALVES == 1) || !read_high);
+  assign read_b_next = read_next && ((HALVES == 1) || read_high);
+
   // The address has no reset, because the wrapper holds the macro off in reset.
   always_ff @(posedge clk) begin
     tpl_addr <= address_next;
@@ -231,30 +244,48 @@ module psf_fit_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tpl_read <= 1'b0;
-      read_pending <= 1'b0;
+      tpl_read_a <= 1'b0;
+      tpl_read_b <= 1'b0;
+      read_a_pending <= 1'b0;
+      read_b_pending <= 1'b0;
     end else begin
-      tpl_read <= read_next && !bist_run;
-      read_pending <= tpl_read;
+      tpl_read_a <= read_a_next && !bist_run;
+      tpl_read_b <= read_b_next && !bist_run;
+      read_a_pending <= tpl_read_a;
+      read_b_pending <= tpl_read_b;
     end
   end
 
-  // capture at the macro pins
-  logic pin_clk;
+  // capture at the macro pins, each on its own macro's read
+  logic pin_a_clk;
+  logic pin_b_clk;
 
-  psf_clock_gate u_pin_gate (
+  psf_clock_gate u_pin_a_gate (
     .clk        (clk),
-    .enable     (read_pending),
+    .enable     (read_a_pending),
     .test_enable(scan_en),
-    .gated_clk  (pin_clk)
+    .gated_clk  (pin_a_clk)
   );
 
-  always_ff @(posedge pin_clk or negedge rst_n) begin
+  psf_clock_gate u_pin_b_gate (
+    .clk        (clk),
+    .enable     (read_b_pending),
+    .test_enable(scan_en),
+    .gated_clk  (pin_b_clk)
+  );
+
+  always_ff @(posedge pin_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_a <= '0;
-      pin_b <= '0;
     end else begin
       pin_a <= tpl_a_dout;
+    end
+  end
+
+  always_ff @(posedge pin_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_b <= '0;
+    end else begin
       pin_b <= tpl_b_dout;
     end
   end

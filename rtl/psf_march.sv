@@ -3,13 +3,15 @@
 // While run is high the engine takes the macro's BIST port, runs March C- once
 // with the solid and once with the checkerboard background at one operation a
 // cycle, and then raises done with the accumulated fail flag. Read data is
-// registered at the macro pins and compared a cycle later.
+// registered at the macro pins and compared a cycle later. Between runs every
+// register sits behind a closed clock gate.
 module psf_march #(
   parameter int ADDR_W = 9,
   parameter int DATA_W = 64
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              run,
   output logic              bist_en,
   output logic              bist_men,
@@ -62,6 +64,12 @@ module psf_march #(
   logic [DATA_W-1:0] dout_q;
   logic [DATA_W-1:0] expected;
   logic              mismatch;
+  logic              awake;
+  logic              operate;
+  logic              sequencer_clk;
+  logic              operation_clk;
+  logic              issue_clk;
+  logic              compare_clk;
 
   // current operation
   // Elements 0 to 5 are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
@@ -92,8 +100,42 @@ module psf_march #(
   assign next_write = (next_element == 3'd0) || next_second;
   assign next_value = ((next_element == 3'd1) || (next_element == 3'd3)) ? next_second : ((next_element == 3'd2) || (next_element == 3'd4)) ? !next_second : 1'b0;
 
+  // clock gates
+  // In IDLE with run low, and no done, fail, finished or compare held, no
+  // sequencer register changes, so its gate stays closed.
+  assign awake = run || (state != IDLE) || done || finished || fail || compare_sent || compare_due;
+  assign operate = (state == OPEN) || (state == MARCH);
+
+  psf_clock_gate u_sequencer_gate (
+    .clk        (clk),
+    .enable     (awake),
+    .test_enable(scan_en),
+    .gated_clk  (sequencer_clk)
+  );
+
+  psf_clock_gate u_operation_gate (
+    .clk        (clk),
+    .enable     (operate),
+    .test_enable(scan_en),
+    .gated_clk  (operation_clk)
+  );
+
+  psf_clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (compare_issue),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  psf_clock_gate u_compare_gate (
+    .clk        (clk),
+    .enable     (compare_sent),
+    .test_enable(scan_en),
+    .gated_clk  (compare_clk)
+  );
+
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       bist_en <= 1'b0;
@@ -166,7 +208,7 @@ module psf_march #(
   end
 
   // position in the march
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge operation_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
       second <= 1'b0;
@@ -185,7 +227,7 @@ module psf_march #(
   // operation registers at the macro pins
   // The first write is loaded while the port opens, and every later
   // operation as the one before it is done.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operation_clk) begin
     if (state == OPEN) begin
       bist_addr <= '0;
       bist_wen <= 1'b1;
@@ -199,24 +241,38 @@ module psf_march #(
     end
   end
 
-  // read data at the macro pins
-  always_ff @(posedge clk) begin
+  // read data at the macro pins, taken for a compare only
+  always_ff @(posedge compare_clk) begin
     dout_q <= dout;
   end
 
   // compare pipeline
+  // The expected value moves on with its compare, since only a compare that
+  // falls due reads it.
   assign compare_issue = run && (state == MARCH) && bist_ren;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_sent <= 1'b0;
       compare_due <= 1'b0;
-      expect_sent <= '0;
-      expect_due <= '0;
     end else begin
       compare_sent <= compare_issue;
       compare_due <= run && compare_sent;
+    end
+  end
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_sent <= '0;
+    end else begin
       expect_sent <= {value, background, bist_addr[0]};
+    end
+  end
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_due <= '0;
+    end else begin
       expect_due <= expect_sent;
     end
   end
@@ -224,7 +280,7 @@ module psf_march #(
   assign expected = (expect_due[1] ? (expect_due[0] ? ~EVEN_WORD : EVEN_WORD) : '0) ^ {DATA_W{expect_due[2]}};
   assign mismatch = compare_due && (dout_q != expected);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else begin

@@ -1,10 +1,11 @@
 // Result FIFO of four words. The head word sits in the output register, so out_data
 // and out_valid come straight from flops, and three more words wait in a small ring
 // behind it. A push is taken only while a slot is free before the pop of the same
-// cycle.
+// cycle. Each word register is clocked only when it takes a word.
 module psf_out_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        quiet,
 
   // from the walk unit
@@ -29,6 +30,8 @@ module psf_out_fifo (
   logic        ring_write;
   logic        ring_read;
   logic [63:0] ring_head;
+  logic        head_load;
+  logic        head_clk;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
     if (slot == 2'd2)
@@ -86,14 +89,42 @@ module psf_out_fifo (
     end
   end
 
-  // data
-  always_ff @(posedge clk) begin
-    if (ring_write)
-      entry[write_ptr] <= push_data;
+  // ring words, each behind its own gate
+  for (genvar k = 0; k < 3; k++) begin : g_entry
+    logic        entry_load;
+    logic        entry_clk;
+    logic [63:0] word;
 
+    assign entry_load = ring_write && (write_ptr == 2'(k));
+
+    psf_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_load),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= push_data;
+    end
+
+    assign entry[k] = word;
+  end
+
+  // head word
+  assign head_load = head_from_ring || head_from_push;
+
+  psf_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_from_ring)
       out_data <= ring_head;
-    else if (head_from_push)
+    else
       out_data <= push_data;
   end
 

@@ -105,7 +105,8 @@ module psf_part
   logic [15:0]                    win_ts;
   logic [191:0]                   win_samples;
   logic [11:0]                    win_peak;
-  logic                           tpl_read;
+  logic                           tpl_read_a;
+  logic                           tpl_read_b;
   logic [8:0]                     tpl_addr;
   logic                           fit_valid;
   logic                           fit_ready;
@@ -280,7 +281,8 @@ module psf_part
     .win_peak    (win_peak),
     .thresh      (thresh),
     .switch_level(switch_level),
-    .tpl_read    (tpl_read),
+    .tpl_read_a  (tpl_read_a),
+    .tpl_read_b  (tpl_read_b),
     .tpl_addr    (tpl_addr),
     .tpl_a_dout  (tpl_a_dout),
     .tpl_b_dout  (tpl_b_dout),
@@ -301,7 +303,8 @@ module psf_part
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .tpl_read  (tpl_read),
+    .tpl_read_a(tpl_read_a),
+    .tpl_read_b(tpl_read_b),
     .tpl_addr  (tpl_addr),
     .cfg_req_a (tpl_req_a),
     .cfg_req_b (tpl_req_b),
@@ -363,6 +366,7 @@ module psf_part
   psf_walk u_walk_unit (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .quiet       (quiet),
     .part_id     (part_id),
     .fit_valid   (fit_valid),
@@ -412,6 +416,7 @@ module psf_part
   psf_out_fifo u_out_fifo (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .quiet     (quiet),
     .push      (result_valid),
     .push_data (result_data),
@@ -480,6 +485,7 @@ module psf_part
   ) u_mbist_wbuf (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .run      (bist_request),
     .bist_en  (wbuf_bist_en),
     .bist_men (wbuf_bist_men),
@@ -499,6 +505,7 @@ module psf_part
   ) u_mbist_tpl_a (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .run      (bist_request),
     .bist_en  (tpl_a_bist_en),
     .bist_men (tpl_a_bist_men),
@@ -518,6 +525,7 @@ module psf_part
   ) u_mbist_tpl_b (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .run      (bist_request),
     .bist_en  (tpl_b_bist_en),
     .bist_men (tpl_b_bist_men),
@@ -537,6 +545,7 @@ module psf_part
   ) u_mbist_walk (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .run      (bist_request),
     .bist_en  (walk_bist_en),
     .bist_men (walk_bist_men),

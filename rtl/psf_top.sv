@@ -275,6 +275,7 @@ module psf_top
   ) u_mbist_rbuf (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .run      (bist_run),
     .bist_en  (rbuf_bist_en),
     .bist_men (rbuf_bist_men),

@@ -1,6 +1,6 @@
-// Template macro ports. The engine's read of the cycle goes to both macros, and a
-// pending configuration access takes one macro only in a cycle without an engine
-// read. The pins are driven straight from the engine's request flops and the held
+// Template macro ports. The engine's read of the cycle goes to the macro or macros
+// that it asks for, and a pending configuration access takes one macro only in a
+// cycle without an engine read of either. The pins are driven straight from the engine's request flops and the held
 // configuration registers, so an engine read still returns its word in the next
 // cycle.
 module psf_tpl_port (
@@ -9,7 +9,8 @@ module psf_tpl_port (
   input  logic        scan_en,
 
   // engine
-  input  logic        tpl_read,
+  input  logic        tpl_read_a,
+  input  logic        tpl_read_b,
   input  logic [8:0]  tpl_addr,
 
   // configuration access
@@ -39,6 +40,7 @@ module psf_tpl_port (
   input  logic [63:0] tpl_b_dout
 );
 
+  logic        tpl_read;
   logic        read_a;
   logic        read_b;
   logic        done_stage;
@@ -49,15 +51,16 @@ module psf_tpl_port (
   logic [63:0] capture_b;
 
   // macro pins
+  assign tpl_read = tpl_read_a | tpl_read_b;
   assign cfg_grant = (cfg_req_a | cfg_req_b) & ~tpl_read;
 
-  assign tpl_a_men = tpl_read | cfg_req_a;
+  assign tpl_a_men = tpl_read_a | cfg_req_a;
   assign tpl_a_wen = ~tpl_read & cfg_req_a & cfg_write;
   assign tpl_a_ren = ~tpl_a_wen;
   assign tpl_a_addr = tpl_read ? tpl_addr : cfg_addr;
   assign tpl_a_din = cfg_wdata;
 
-  assign tpl_b_men = tpl_read | cfg_req_b;
+  assign tpl_b_men = tpl_read_b | cfg_req_b;
   assign tpl_b_wen = ~tpl_read & cfg_req_b & cfg_write;
   assign tpl_b_ren = ~tpl_b_wen;
   assign tpl_b_addr = tpl_read ? tpl_addr : cfg_addr;

@@ -2,12 +2,14 @@
 // after the other: the amplitude byte picks a bin, the table word is read (an odd
 // bin below 31 needs the next word too), the correction is interpolated over five
 // register stages and subtracted from the raw time. Configuration accesses to the
-// table use the port in every cycle the unit does not read it.
+// table use the port in every cycle the unit does not read it. Registers are
+// clocked only in the cycles that can load them.
 module psf_walk
   import psf_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        quiet,
   input  logic [1:0]  part_id,
 
@@ -89,6 +91,16 @@ module psf_walk
   logic [TIME_W-1:0]   pulse_time;
   logic                cfg_stage1;
   logic                cfg_stage2;
+  logic                port_load;
+  logic                capture_load;
+  logic                pulse_load;
+  logic                time_load;
+  logic                intake_clk;
+  logic                pulse_clk;
+  logic                port_clk;
+  logic                capture_clk;
+  logic                work_clk;
+  logic                time_clk;
 
   function automatic logic [7:0] amp8(input logic [12:0] amplitude);
     if (amplitude[12])
@@ -101,23 +113,37 @@ module psf_walk
   assign fit_ready = ~busy;
   assign accept = fit_valid & ~busy;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pad <= fit_pad;
-      ts <= fit_ts;
-      phase2 <= fit_phase2;
-      amp_byte1 <= amp8(fit_amp1);
-      amp_byte2 <= fit_flags[0] ? amp8(fit_amp2) : 8'd0;
-      flags <= fit_flags;
-    end
+  psf_clock_gate u_intake_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    pad <= fit_pad;
+    ts <= fit_ts;
+    phase2 <= fit_phase2;
+    amp_byte1 <= amp8(fit_amp1);
+    amp_byte2 <= fit_flags[0] ? amp8(fit_amp2) : 8'd0;
+    flags <= fit_flags;
   end
 
   // pulse in work, kept in flops so that no select sits in front of the arithmetic
-  always_ff @(posedge clk) begin
+  assign pulse_load = accept | next_pulse;
+
+  psf_clock_gate u_pulse_gate (
+    .clk        (clk),
+    .enable     (pulse_load),
+    .test_enable(scan_en),
+    .gated_clk  (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk) begin
     if (accept) begin
       amp_byte <= amp8(fit_amp1);
       phase <= fit_phase1;
-    end else if (next_pulse) begin
+    end else begin
       amp_byte <= amp_byte2;
       phase <= phase2;
     end
@@ -174,7 +200,17 @@ module psf_walk
       walk_men <= walk_read | cfg_grant;
   end
 
-  always_ff @(posedge clk) begin
+  // The port registers matter only in a cycle with the memory enabled.
+  assign port_load = walk_read | cfg_grant;
+
+  psf_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (port_load),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     walk_wen <= cfg_grant & cfg_write;
     walk_addr <= walk_read ? read_addr : cfg_addr;
     walk_din <= cfg_wdata;
@@ -183,12 +219,36 @@ module psf_walk
   assign walk_ren = ~walk_wen;
 
   // capture at the macro outputs
-  always_ff @(posedge clk) begin
+  // The memory's output changes only after a cycle in which it is enabled, so
+  // the capture register loads in the cycle after each one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      capture_load <= 1'b0;
+    else
+      capture_load <= walk_men;
+  end
+
+  psf_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture_load),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture <= walk_dout;
   end
 
+  // interpolation registers, clocked while a result is in work
+  psf_clock_gate u_work_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(scan_en),
+    .gated_clk  (work_clk)
+  );
+
   // bin values, bin 31 keeps its own value as the upper one
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (busy && step == STEP_LOW) begin
       lower <= bin[0] ? capture[31:16] : capture[15:0];
       upper <= capture[31:16];
@@ -208,7 +268,7 @@ module psf_walk
   assign scaled_base = {base, 3'b100};
   assign scaled_sum = {product[19], product} + {{2{scaled_base[18]}}, scaled_base};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     slope <= upper - lower;
     base <= lower;
     partial <= slope_once + slope_twice;
@@ -221,7 +281,16 @@ module psf_walk
   assign raw_time = {ts, phase, 1'b0};
   assign pulse_time = raw_time - {{(TIME_W-18){correction[17]}}, correction};
 
-  always_ff @(posedge clk) begin
+  assign time_load = accept | (busy & (step == STEP_TIME));
+
+  psf_clock_gate u_time_gate (
+    .clk        (clk),
+    .enable     (time_load),
+    .test_enable(scan_en),
+    .gated_clk  (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
     if (accept)
       time2 <= '0;
     else if (busy && step == STEP_TIME && second)
