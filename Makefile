@@ -96,10 +96,10 @@ test: $(EARLY_DB_psf_part) $(EARLY_DB_psf_top) $(LAYOUT_RESULTS)
 	exit $$status
 
 # full sign-off of both levels, the partition first, then the top beside the project's own checks
-# of the finished layouts: floorplan, scan, spares and decap, routing, flat timing and clk,
-# equivalence, the strict antenna deck, the Metal1 pin grid, the hand-off timing models against
-# the routed layout, the hand-off SDCs read in a clean session, scan shift, self-test and TAP on
-# the routed netlists, and the four-state reset check.
+# of the finished layouts: floorplan, scan, spares and decap, routing, flat timing and clk, the
+# die's extent, equivalence, the strict antenna deck, the Metal1 pin grid, the hand-off timing
+# models against the routed layout, the hand-off SDCs read in a clean session, scan shift,
+# self-test and TAP on the routed netlists, and the four-state reset check.
 # The top's DRC runs the kit's decks side by side over the whole die, at 8 to 27 GB each, so its
 # sign-off gets three cores: with all of them, the machine's 47 GB ran out in run top-3. With
 # swap beside the memory, SIGNOFF_CORES_psf_top=4 shortens it. The project's own checks read only
@@ -126,6 +126,7 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	  python3 scripts/check_route.py $$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory die-extent || status=1; \
 	$(MAKE) --no-print-directory eqcheck || status=1; \
 	$(MAKE) --no-print-directory antenna-check || status=1; \
 	$(MAKE) --no-print-directory offgrid-check || status=1; \
@@ -133,6 +134,16 @@ signoff: build/psf_part/final.def build/psf_part/final.gds build/psf_part/psf_pa
 	$(MAKE) --no-print-directory scan-sim gls gls-xcheck || status=1; \
 	wait $$top || status=1; \
 	cat build/signoff.psf_top.log; \
+	exit $$status
+
+# No shape of either level's GDS, and no box of its abstract, outside its die
+.PHONY: die-extent
+die-extent: build/psf_part/final.gds build/psf_part/psf_part.lef build/psf_top/final.gds $(HANDOFF_DIR)/psf_top.lef
+	status=0; \
+	python3 scripts/check_die_extent.py psf_part --def build/psf_part/final.def --gds build/psf_part/final.gds \
+	  --lef build/psf_part/psf_part.lef || status=1; \
+	python3 scripts/check_die_extent.py psf_top --def build/psf_top/final.def --gds build/psf_top/final.gds \
+	  --lef $(HANDOFF_DIR)/psf_top.lef || status=1; \
 	exit $$status
 
 # The kit's memories have Metal1 pins off the 5 nm grid, and the top's DRC takes the partitions,

@@ -10,36 +10,17 @@ set big_width [expr {[$big_master getWidth] / double($dbu)}]
 set big_height [expr {[$big_master getHeight] / double($dbu)}]
 
 # outline
-# The core holds cells and macros at the starting utilization, with flops
-# counted as the scan flops that replace them below. Four partitions,
-# their channels and the top's bands make a die twice as wide as tall:
-# 4 W + 3 channel = 2 (north band + H + south strip).
-set south_strip [expr {$plan(rbuf_access) + $big_height + $plan(rbuf_gap)}]
+# The outline was fixed at RTL freeze, from the synthesized area at the
+# starting utilization with flops counted as scan flops: four partitions,
+# their channels and the top's bands make a die twice as wide as tall.
+# Later netlists keep it, and the utilization they start at is reported.
+set part_width $plan(part_width)
+set part_height $plan(part_height)
 set cells [cell_area_after_scan]
 set macros [macro_area]
-set core_target [expr {($cells + $macros) / $plan(utilization_part)}]
-
-proc part_height {width} {
-  global plan south_strip
-  return [expr {($plan(partitions) * $width + ($plan(partitions) - 1) * $plan(channel)) / 2.0 \
-    - $plan(north_band) - $south_strip}]
-}
-
-set low 500.0
-set high 3000.0
-while {$high - $low > 0.01} {
-  set width [expr {($low + $high) / 2.0}]
-  set core [expr {($width - 2 * $margin_x) * ([part_height $width] - 2 * $margin_y)}]
-  if {$core < $core_target} {
-    set low $width
-  } else {
-    set high $width
-  }
-}
-set part_width [expr {ceil($high / $site_width) * $site_width}]
-set part_height [snap_down [part_height $part_width] $row_height]
-puts [format "partition %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
-  $part_width $part_height $cells $macros]
+set core_area [expr {($part_width - 2 * $margin_x) * ($part_height - 2 * $margin_y)}]
+puts [format "partition %.2f x %.2f um, %.0f um2 of cells and %.0f um2 of macros: %.1f%% of the core" \
+  $part_width $part_height $cells $macros [expr {100.0 * ($cells + $macros) / $core_area}]]
 
 if {$part_width < $big_width + 200.0} {
   error [format "partition of %.2f um leaves too little room east of the memories" $part_width]

@@ -2,6 +2,8 @@
 
 # floorplan
 set plan(utilization_part) 0.64
+set plan(part_width) 1040.64
+set plan(part_height) 1806.84
 set margin_x [expr {4 * $site_width}]
 set margin_y $row_height
 set input_band [snap 80.0 $row_height]

@@ -102,7 +102,7 @@ set rbuf_y2 [expr {[$rbuf_box yMax] / double($dbu)}]
 set part_top [expr {$part_y + $part_height}]
 set band_top [expr {$part_y - $halo_y}]
 set band_bottom [expr {$band_top - $part_edge_rows * $row_height}]
-set edge_top [expr {$edge_rows * $row_height}]
+set edge_top [expr {$row_margin_y + $edge_rows * $row_height}]
 set north_bottom [expr {$part_top + $halo_y}]
 set north_top [expr {$north_bottom + $north_rows * $row_height}]
 
@@ -195,15 +195,22 @@ set regions [concat $fixed [list [list $block_x1 0 $block_x2 $band_top]]]
 puts [format "rows: %.0f um2 wanted for %.0f um2 of cells and %.0f um2 of u_rbuf at %.0f%%, logic block %.2f-%.2f um" \
   $rows_wanted $cell_area $memory_area [expr {100.0 * $plan(utilization_top)}] $block_x1 $block_x2]
 
-# Each row piece keeps what lies in the regions, to whole sites.
+# Each row piece keeps what lies in the regions, to whole sites. The rows
+# start a row above the south edge and stop a few sites short of the east
+# and west edges, so that no rail, via stack, well or implant of their cells
+# reaches past the die.
 set block [ord::get_db_block]
 set kept 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y1 [expr {[$box yMin] / double($dbu)}]
   set y2 [expr {[$box yMax] / double($dbu)}]
-  set x1 [expr {[$box xMin] / double($dbu)}]
-  set x2 [expr {[$box xMax] / double($dbu)}]
+  if {$y1 < $row_margin_y - 1e-3} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  set x1 [expr {max([$box xMin] / double($dbu), $row_margin_x)}]
+  set x2 [expr {min([$box xMax] / double($dbu), $die_width - $row_margin_x)}]
   set cover {}
   foreach region $regions {
     lassign $region rx1 ry1 rx2 ry2

@@ -4,6 +4,12 @@
 set plan(utilization_top) 0.62
 set halo_x [expr {$plan(channel) / 2.0 + $site_width}]
 set halo_y $row_height
+# The rows keep a row's margin from the south edge and four sites from the
+# east and west edges, so that the rails, their via stacks and the cells'
+# wells stay inside the die. The core is the whole die, which keeps the
+# supply straps where the taps expect them.
+set row_margin_y $row_height
+set row_margin_x [expr {4 * $site_width}]
 
 # rows of the top's logic
 set edge_rows 2
