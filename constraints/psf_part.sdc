@@ -40,8 +40,13 @@ set_input_delay {*}$core -min 0.0 [get_ports bist_run]
 set_output_delay {*}$core -max 4.0 [get_ports {bist_done bist_fail[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {bist_done bist_fail[*]}]
 
-# partition number, tied at the top
-set_input_delay {*}$core -max 4.0 [get_ports {part_id[*]}]
+# partition number
+# The top ties it with tie cells beside the partition's south pins, so no
+# clocked path ends here and 2 ns is ample. With the gated branches of the
+# clock tree, its 4 ns edge budget counted from the later mean arrival left
+# too little for the node compare into ring_clk under the crossing's
+# absolute 7.8 ns bound.
+set_input_delay {*}$core -max 2.0 [get_ports {part_id[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {part_id[*]}]
 
 # configuration ring

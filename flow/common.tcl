@@ -222,6 +222,69 @@ proc macro_area {} {
   return $area
 }
 
+# Registers that take a memory's read data go straight to its pins, one row
+# a cell for each pin, from the row next to the keep-out outward, so that the
+# read path keeps its wire short. The legal placement that follows
+# settles them into sites.
+proc place_read_registers {halo_rows} {
+  global row_height
+  set dbu 1000.0
+  set moved 0
+  foreach inst [block_instances] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set south [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+      # The placer's repairs may have put a buffer between the pin and its
+      # registers, which then goes to the pin as well.
+      set cells {}
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach load [$current getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $inst || ![$load isInputSignal]} {
+            continue
+          }
+          lappend cells $cell
+          if {![[$cell getMaster] isSequential]} {
+            foreach output [$cell getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set step 0
+      foreach reg $cells {
+        set rows [expr {$halo_rows + 1 + $step}]
+        if {$south} {
+          set y [expr {[$box yMin] - round($rows * $row_height * $dbu)}]
+        } else {
+          set y [expr {[$box yMax] + round(($rows - 1) * $row_height * $dbu)}]
+        }
+        $reg setLocation [expr {$x - [[$reg getMaster] getWidth] / 2}] $y
+        $reg setPlacementStatus PLACED
+        incr step
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved memory read registers and their buffers moved to their pins"
+}
+
 # Placement blockage around a placed macro, {west south east north} in um
 proc add_halo {inst halo} {
   set box [$inst getBBox]

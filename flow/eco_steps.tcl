@@ -34,8 +34,10 @@ proc drv_violators {corner} {
   return $found
 }
 
-# One line per corner, and which of setup, hold and the limits fail there
+# One line per corner, and which of setup (to the fill margin), hold and the
+# limits fail there
 proc corner_findings {corner} {
+  global eco_setup_margin
   set setup_wns [worst_slack -corner $corner -max]
   set setup_tns [total_negative_slack -corner $corner -max]
   set hold_wns [worst_slack -corner $corner -min]
@@ -51,7 +53,7 @@ proc corner_findings {corner} {
     append line [format " (and %d memory outputs over their Liberty limit, not repairable)" \
       [llength [dict get $drv memory]]]
   }
-  return [list [expr {$setup_wns < 0}] [expr {$hold_wns < 0}] [expr {[tcl::mathop::+ {*}$counts] > 0}] $line]
+  return [list [expr {$setup_wns < $eco_setup_margin}] [expr {$hold_wns < 0}] [expr {[tcl::mathop::+ {*}$counts] > 0}] $line]
 }
 
 # Masters of the instances and the pins on each net, to find what a repair

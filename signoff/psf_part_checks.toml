@@ -42,7 +42,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "part_id*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -41,7 +41,7 @@ if {![llength $failing]} {
     repair_design
   }
   if {"setup" in $failing} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {"hold" in $failing} {
     repair_timing -hold

@@ -12,6 +12,9 @@ set_dont_use $dont_use_cells
 # global placement
 global_placement -timing_driven -density $place_density
 
+# memory read registers at their pins
+place_read_registers 1
+
 # scan chains
 # The last scan bit is the ring_clk chain, the others are clk chains.
 set ports [own_scan_ports]
