@@ -5,3 +5,8 @@ design = "designs/psf_part.json"
 synth = "build/psf_part/synth.v"
 def = "build/psf_part/final.def"
 gds = "build/psf_part/final.gds"
+
+# Release 2.0's power goal: 85% of release 1.1's 51.22 mW over the same window of the workload
+[[goal]]
+figure = "power_mw"
+max = 43.5

@@ -12,3 +12,21 @@ name = "psf_part"
 lef = "build/psf_part/psf_part.lef"
 gds = "build/psf_part/psf_part.gds"
 lib = { slow = "build/psf_part/psf_part_slow.lib", typical = "build/psf_part/psf_part_typ.lib", fast = "build/psf_part/psf_part_fast.lib" }
+
+# Release 2.0's power goal: 85% of release 1.1's 214.55 mW over the same window of the workload
+[[goal]]
+figure = "power_mw"
+max = 182.3
+
+# Hand-off views for chip integration, as make handoff writes them
+[[rebuilt]]
+committed = "views/psf_top.lef"
+built = "build/handoff/psf_top.lef"
+
+[[rebuilt]]
+committed = "views/psf_top_*.lib"
+built = "build/handoff/psf_top_*.lib"
+
+[[rebuilt]]
+committed = "views/psf_top_*.csv"
+built = "build/handoff/psf_top_*.csv"

@@ -1,0 +1,83 @@
+Release 2.0 layout
+==================
+
+Revision B's RTL became the mainline's, and both levels were laid out anew by the flow, first
+with revision B's RTL unchanged and then with the gated RTL of the release 2.0 power plan. The
+router's own timing is given after fill (finishing), and the sign-off figures are in the run
+table.
+
+Revision B's RTL, first layout
+------------------------------
+
+The first layout of the mainline (commit f50aabf) routed the partition at +0.24 ns setup and
++0.16 ns hold with the partition's known overflow (6 tracks at the first route, 7 after the
+repairs). The top routed at +0.15 ns and +0.15 ns, but CI failed its route check on global-route
+overflow: 4 tracks at the first route and 23 after the repairs, at the east end of ``u_rbuf``'s
+access band (x 1,354 to 1,411 um, y 7 to 43 um), where the result FIFO's and self-test's nets to
+the memory turn into the band. Release 1.1 had none there, so the place was already at its
+limit. It did not come back in the layouts below.
+
+Shapes inside the die
+---------------------
+
+``scripts/check_die_extent.py`` compares each layer's extent in a level's GDS, and each box of
+its abstract, with its die. On release 1.1's top it fails on 15 layers (the bottom row's rail
+and via stack down to y = -0.22 um) and on the abstract's boxes. Two ways to keep the top's
+rows inside were tried:
+
+=====================================================  ==========================  ==============
+top floorplan                                          overflow, first / repaired  extent check
+=====================================================  ==========================  ==============
+core a row above the south edge (straps move up too)   206 / 209 tracks            pass
+core the whole die, rows a row above the south edge    0 / 0                       pass
+and four sites in from the east and west edges
+=====================================================  ==========================  ==============
+
+With the core moved, every horizontal supply strap moved up with it, and the access band's east
+end overflowed on Metal3. Only the rows need the margin, so the core stays the whole die. The
+first try also showed the cells' wells and implants (layers 14 and 31) reaching 0.16 to 0.24 um
+past the east and west edges where the rows met them, which the four-site margin ends. The new
+top's abstract obstructs exactly its die.
+
+Gated RTL
+---------
+
+With the gates of P1 to P4, the partition's clock tree gained a level (latency 1.79 to 2.12 ns
+against 1.47 to 1.76 ns in 1.1), and two paths that 1.1 met failed after the routes:
+
+- ``part_id`` into the ring node's command registers (-0.14 ns at the tree, -0.07 ns after
+  fill). The input's budget counts from the registers' mean clock arrival, which rose by
+  0.33 ns, while the crossing into ``ring_clk`` is bounded at an absolute 7.8 ns. The top ties
+  ``part_id`` beside the partition's pins, so its budget went from the 4 ns of a clocked edge
+  signal to 2 ns.
+- ``u_tpl_a``'s read data into ``u_tpl_port.capture_a[5]`` (-0.11 ns). The registers at the
+  memories' pins lay up to 400 um away (in 1.1 they sat next to the pins), and the memory's
+  clock led them by 0.06 ns after the detailed route. The placement now puts every register that
+  takes a memory's read data, and any buffer between, in the rows at the memory's pin edge, and
+  the clock lead is counted to the earliest of them.
+
+The ECO stage also repairs setup to a 0.1 ns margin now, because fill took 0.08 ns from the
+partition.
+
+==========================================  =========  =========  ============================
+partition layout                            setup ns   hold ns    overflow, first / repaired
+==========================================  =========  =========  ============================
+release 1.1 (router, after fill)            +0.12      +0.21      6 / 7
+gated RTL, first layout                     -0.07      +0.22      8 / 7
+with the 2 ns ``part_id`` budget            -0.16      +0.24      4 / 9
+with the clock lead to the earliest reg.    -0.19      +0.23      7 / 6
+with the read registers at the pins         +0.43      +0.22      3 / 11
+==========================================  =========  =========  ============================
+
+The overflow's attempt
+----------------------
+
+The partition's listed overflow sits, as before, on Metal2 in the rows east of ``u_tpl_b`` and
+``u_walk`` near the memories' edge (x 785 to 857 um, y 331 to 504 um). Every net between the
+south band and the engine band runs north to south through that passage, and the cells placed
+there take Metal2 for their pins. The attempt held the cells of an 80 um strip of the passage,
+beside the two memories, to half density, and lowered the router's Metal2 reserve for pin
+access there from 0.65 to 0.4 to match. The overflow rose to 20 tracks at the first route and
+22 after the repairs, now at ``u_tpl_b``'s pin edge just north of the strip (y 518 to 539 um),
+where the displaced cells went. It was not taken, and the miss stays listed with the figures of
+the layout without it (3 tracks at the first route, 11 after the repairs, detailed router 0).
