@@ -152,3 +152,44 @@ proc clear_touched_wires {pins changes} {
   }
   return [list [dict size $touched] $cleared]
 }
+
+# Memory clock leads on the extracted parasitics. The route stage sets each
+# memory's clock 0.25 to 0.35 ns ahead of the median register behind its read
+# data on global-route estimates, and the detailed route can move that by
+# 0.15 ns. A lead past the window gets buffers at the memory's clock pin, at
+# about 0.1 ns each. Returns the number of buffers.
+proc trim_memory_leads {lead_min lead_max buffer} {
+  set added 0
+  foreach inst [block_instances] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set arrivals {}
+    foreach endpoint [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set registers [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set lead [expr {$registers - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    if {$lead < $lead_min} {
+      puts [format "memory clock %s: lead %.3f ns, short of %.2f ns" $name $lead $lead_min]
+      continue
+    }
+    set count 0
+    while {$lead > $lead_max && $count < 3} {
+      set box [[$inst findITerm A_CLK] getBBox]
+      set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 4.0}]]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/A_CLK] -location $location \
+        -buffer_name lead_[string map {. _} $name]_$count -net_name lead_[string map {. _} $name]_$count
+      estimate_parasitics -placement
+      set lead [expr {$registers - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+      incr count
+      incr added
+    }
+    puts [format "memory clock %s: lead %.3f ns%s" $name $lead [expr {$count ? " after $count buffers" : " kept"}]]
+  }
+  return $added
+}

@@ -164,6 +164,7 @@ proc scan_stitch {chains} {
         lappend members [lindex $item 2]
       }
       set members [move_sync_from_end $members]
+      set members [move_gated_from_start $members]
       set index [lindex $ports $chain]
       connect_chain $members $index
       puts "scan: chain $index on $clock, [llength $members] flops"
@@ -174,6 +175,25 @@ proc scan_stitch {chains} {
       puts "scan: [llength $flops($clock)] scan flops on clock '$clock' left out of the chains"
     }
   }
+}
+
+# A chain that starts on a register behind a clock gate takes its scan input
+# against that gate's later clock. Flat timing counts the input's delay from
+# the mean arrival over both levels' registers, which the top's own hold
+# repair does not see, so the first ungated register of the chain goes first.
+proc move_gated_from_start {members} {
+  for {set i 0} {$i < [llength $members]} {incr i} {
+    set net [[[lindex $members $i] findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+  }
+  if {$i == 0 || $i == [llength $members]} {
+    return $members
+  }
+  set first [lindex $members $i]
+  return [linsert [lreplace $members $i $i] 0 $first]
 }
 
 proc move_sync_from_end {members} {

@@ -11,6 +11,10 @@ set hold_margin 0.1
 # routed partition, so the ECO repairs setup to this margin.
 set eco_setup_margin 0.1
 
+# memory clock leads over the registers behind the read data
+set lead_min 0.2
+set lead_max 0.4
+
 # clock tree cells and leaf size
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster 8
@@ -129,9 +133,8 @@ proc lead_memory_clocks {lead_min lead_max {parasitics -placement}} {
     if {![llength $arrivals]} {
       error "lead_memory_clocks: no registers behind $name"
     }
-    # The lead counts to the earliest register at the pins, since the read
-    # data's registers sit on several gated branches of the tree.
-    set registers [lindex [lsort -real $arrivals] 0]
+    set arrivals [lsort -real $arrivals]
+    set registers [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
     set lead [expr {$registers - $arrival}]
     if {$lead >= $lead_min && $lead <= $lead_max} {

@@ -26,6 +26,17 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
 set failing [dict keys [dict filter $fails value 1]]
 
+# memory clock leads
+# A lead past the window is trimmed before anything else, and hold is then
+# repaired on the new clock arrivals.
+set masters [instance_masters]
+set pins [net_pins]
+set lead_buffers [trim_memory_leads $lead_min $lead_max sg13g2_buf_1]
+if {$lead_buffers} {
+  lappend report "memory clock leads: $lead_buffers buffers at memory clock pins"
+  lappend failing hold
+}
+
 if {![llength $failing]} {
   lappend report "nothing fails, so nothing is changed: eco.odb is the routed layout"
   save_stage eco
@@ -34,8 +45,6 @@ if {![llength $failing]} {
   # Each repair runs only for a check that fails, and hold is repaired to the
   # constraints without the flow's extra margin, so that passing paths get
   # no cells.
-  set masters [instance_masters]
-  set pins [net_pins]
   global_route -start_incremental
   if {"limits" in $failing} {
     repair_design

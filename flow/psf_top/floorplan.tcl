@@ -181,8 +181,11 @@ proc rows_in {regions pieces} {
 set pieces {}
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
-  lappend pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  if {[$box yMin] / double($dbu) < $row_margin_y - 1e-3} {
+    continue
+  }
+  lappend pieces [list [expr {max([$box xMin] / double($dbu), $row_margin_x)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {min([$box xMax] / double($dbu), $die_width - $row_margin_x)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set fixed [concat $regions [list $access]]
 set fixed_area [rows_in $fixed $pieces]

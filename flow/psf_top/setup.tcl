@@ -51,8 +51,10 @@ set spare_reach 140.0
 # than in the partition. At the partition's 0.5 on Metal3 the bands above
 # and below u_rbuf overflowed. The top's cells have no pins on Metal5, which
 # carries the long runs into the bands beside u_rbuf, so it keeps only a
-# small margin.
-set layer_margins {Metal2 0.4 Metal3 0.25 Metal5 0.05}
+# small margin. With the rows a row above the south edge, the east end of
+# u_rbuf's access band, which every net to the memory's pins crosses, went
+# over at 0.25 on Metal3, and 0.2 leaves it a few tracks over.
+set layer_margins {Metal2 0.4 Metal3 0.2 Metal5 0.05}
 set pin_clearance 1000
 # The top's rows are three quarters empty, and the die's Activ density stays
 # under the kit's 35% with filler cells there, so the top fills most of them
