@@ -69,6 +69,57 @@ with the clock lead to the earliest reg.    -0.19      +0.23      7 / 6
 with the read registers at the pins         +0.43      +0.22      3 / 11
 ==========================================  =========  =========  ============================
 
+Own checks on the new layout
+----------------------------
+
+CI on commit 5f38052 (run CI-2) built both levels as above and failed three own checks, which
+the next layout fixed:
+
+- The top's floorplan check found 64.1% utilization at the floorplan against 62%. The rows that
+  the new margins take away were still counted when the logic block was sized. They no longer
+  are, and the top starts at 62% again.
+- Flat timing found hold -0.033 ns (slow) and -0.022 ns (fast) from ``scan_in[1]`` into the
+  first register of the top's chain 1, ``u_mbist_rbuf.bist_din[25]``, which now sits behind the
+  self-test engine's new gate. Flat timing counts the scan input's delay from the mean clock
+  arrival over both levels' registers, earlier than the top's own, so the top's hold repair did
+  not see it. Each chain now starts on its first register that no gate clocks. A minimum input
+  delay 0.3 ns earlier on the top's scan inputs was tried first: it fixed the path but put hold
+  buffers at the end of ``u_rbuf``'s access band, which then overflowed.
+- Flat timing found each partition's walk memory clocked 0.503 ns ahead of its registers,
+  against the specification's 0.2 to 0.4 ns. The route stage sets the leads on global-route
+  estimates, and for this memory the detailed route moved the lead by 0.16 ns. The partition's
+  ECO stage now measures the leads on the extracted layout and puts a buffer at a memory's clock
+  pin where the lead is past 0.4 ns (one for ``u_walk``, 0.466 to 0.314 ns), repairing hold
+  afterwards. Counting the lead to the earliest register instead of the median, tried first,
+  did not move this memory and broke with the check's definition, so the median stays.
+
+The top's overflow
+------------------
+
+With the rows a row above the south edge, the top's global routing went over again at the east
+end of ``u_rbuf``'s access band, on Metal3, which about 200 nets to and from the memory's
+pins cross (its write and read registers, the result FIFO's prefetch registers and the result
+port under the memory). Its count moved from layout to layout with no change at the band: 0
+tracks in the first two layouts of the floorplan, and 4 to 31 once the partition changed.
+Six attempts at the band, each on the same partition:
+
+=================================================  ==========================
+top layout                                         overflow, first / repaired
+=================================================  ==========================
+as built, Metal3 reserve 0.25                      31 / 22
+``u_rbuf`` a row higher (the band's row back)      94 / 116
+result port east of the memory, under the logic    122 / 161
+result port at the band's east end                 72 / 82
+the memory's read registers at its pins            61 / 106
+rail stacks taken out for 120 um at the mouths     5 / 63
+Metal3 reserve 0.2                                 8 / 9 (taken)
+=================================================  ==========================
+
+Moving the result port or the read registers pulled the result FIFO's registers east or west and
+lengthened the memory's data nets across the band's end instead. The lower Metal3 reserve suits
+the top's sparse rows and was kept. The overflow is listed (``psf_top_global_route_overflow``)
+with the figures of the release layout; the detailed router ends with no violation there.
+
 The overflow's attempt
 ----------------------
 
