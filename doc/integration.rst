@@ -6,7 +6,8 @@ partitions ``u_part0`` to ``u_part3`` sit in a row 15 um below the north edge, a
 logic, the result FIFO ``u_rbuf`` and the clock root are in the strip under them. Ports,
 registers and word formats are given in the interface specification, and the budgets and
 floorplan behind them in the specification. These notes and the views under ``views/`` are
-those of release 1.1, which is revision B of the block (section Revision B).
+those of release 2.0, a new layout of revision B's function with lower power (section Release
+2.0). Release 1.1 (section Revision B) has the same ports, registers and function.
 
 Placement on the chip
 ---------------------
@@ -29,13 +30,13 @@ TopMetal2              supply straps over the whole die and the taps      obstru
 =====================  =================================================  ===================
 
 ``views/psf_top.lef`` obstructs every layer from Metal1 to TopMetal2 over the whole outline, so
-no chip route crosses the block and the chip grid meets it only at the taps. The obstruction
-starts at y = -0.22 um, not at the die edge: the block's bottom row of cells starts at y = 0,
-and the VSS rail of that row, with the cells' own rails and the rail's vias up to Metal5,
-reaches 0.22 um below the south edge. The chip must keep that strip free. In release 1.0 the
-TopMetal1 VSS straps and their vias also reached 0.63 um below the edge. Revision B cuts them
-back to it, so no TopMetal1 or TopMetal2 shape lies outside the die, although the LEF's one
-box a layer still starts at -0.22 um on every layer.
+no chip route crosses the block and the chip grid meets it only at the taps. The obstruction is
+exactly the outline, because no shape of the block lies outside it: the top's rows start a row
+above the south edge and four sites in from the east and west edges, so that their rails, the
+rails' via stacks and the cells' wells and implants stay inside. ``make die-extent`` checks every
+layer of both levels' GDS and every box of both abstracts against the die. In releases 1.0 and
+1.1 the obstruction started 0.22 um below the south edge, where the bottom row's VSS rail
+reached.
 
 The block is filled. Metal fill on Metal1 to TopMetal2 is in each level's database before
 extraction (the partition leaves TopMetal2 to the top), so the SPEF files include it. Activ
@@ -136,32 +137,32 @@ in ns.
 =========================  ========  ==========  ======  ===================  ===================
 ports                      clock     arc         budget  slow                 fast
 =========================  ========  ==========  ======  ===================  ===================
-``dig*_data``,             clk       setup       3.9     -1.054 to 0.629      -0.503 to 0.203
-``dig*_valid``                       hold                1.294 to 1.514       0.603 to 0.682
-``dig*_ready``             clk       to output   3.9     3.126 to 4.507       1.354 to 1.965
-``res_data``,              clk       to output   3.5     2.731 to 4.591       1.154 to 1.913
+``dig*_data``,             clk       setup       3.9     -1.311 to 0.638      -0.635 to 0.213
+``dig*_valid``                       hold                1.636 to 1.765       0.760 to 0.812
+``dig*_ready``             clk       to output   3.9     3.453 to 5.356       1.517 to 2.309
+``res_data``,              clk       to output   3.5     3.275 to 4.784       1.365 to 1.992
 ``res_valid``
-``res_ready``              clk       setup       3.5     1.173                0.458
-                                     hold                1.500                0.650
-``ring_in``,               ring_clk  setup       16      -0.824 to 2.977      -0.423 to 1.154
-``ring_in_valid``                    hold                1.163 to 1.260       0.563 to 0.595
-``ring_out``,              ring_clk  to output   16      2.428 to 2.641       1.117 to 1.202
+``res_ready``              clk       setup       3.5     0.783                0.284
+                                     hold                1.960                0.843
+``ring_in``,               ring_clk  setup       16      -0.654 to 2.823      -0.364 to 1.091
+``ring_in_valid``                    hold                1.212 to 1.387       0.585 to 0.658
+``ring_out``,              ring_clk  to output   16      2.500 to 2.772       1.130 to 1.236
 ``ring_out_valid``
-``tms``, ``tdi``           tck       setup       40      0.747 to 1.165       0.268 to 0.451
-                                     hold                -0.206 to 0.168      -0.056 to 0.096
-``trst_n``                 tck       setup       40      2.962                1.223
-                                     setup fall          -0.312               -0.154
-                                     hold                0.135                0.088
-                                     hold fall           0.423                0.201
-``tdo``, ``tdo_en``        tck fall  to output   40      1.115 to 1.130       0.487 to 0.493
-``scan_in``, clk chains    clk       setup       4.0     -1.624 to -0.110     -0.686 to -0.110
-                                     hold                0.713 to 1.965       0.372 to 0.826
-``scan_in``, ring chains   ring_clk  setup       4.0     -0.658 to -0.258     -0.348 to -0.214
-                                     hold                0.667 to 1.069       0.391 to 0.518
-``scan_out``, clk chains   clk       to output   4.0     2.860 to 4.550       1.212 to 2.082
-``scan_out``, ring chains  ring_clk  to output   4.0     2.518 to 4.335       1.118 to 1.854
-``rst_n``                  clk       release     5.0     1.590                0.631
-``ring_rst_n``             ring_clk  release     10.0    2.754                1.065
+``tms``, ``tdi``           tck       setup       40      1.022 to 1.153       0.413 to 0.438
+                                     hold                -0.124 to 0.080      -0.044 to 0.040
+``trst_n``                 tck       setup       40      4.634                1.910
+                                     setup fall          -0.199               -0.091
+                                     hold                -0.093               -0.025
+                                     hold fall           0.300                0.132
+``tdo``, ``tdo_en``        tck fall  to output   40      0.995 to 1.013       0.422 to 0.428
+``scan_in``, clk chains    clk       setup       4.0     -2.083 to -0.382     -0.842 to -0.225
+                                     hold                1.012 to 2.466       0.484 to 1.002
+``scan_in``, ring chains   ring_clk  setup       4.0     -0.676 to -0.345     -0.350 to -0.246
+                                     hold                0.729 to 1.097       0.410 to 0.530
+``scan_out``, clk chains   clk       to output   4.0     3.343 to 5.078       1.412 to 2.220
+``scan_out``, ring chains  ring_clk  to output   4.0     2.602 to 4.135       1.154 to 1.759
+``rst_n``                  clk       release     5.0     -0.108               -0.086
+``ring_rst_n``             ring_clk  release     10.0    3.220                1.252
 =========================  ========  ==========  ======  ===================  ===================
 
 ``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, so ``trst_n`` is also checked

@@ -172,4 +172,4 @@ that the constraints set with ``-to``.
 
 To rebuild release 1.1, check out 8092d8d with an empty ``build/`` and run ``make signoff`` and
 ``make handoff``. To rebuild release 1.0, check out 3f85541 the same way, or run ``make`` in
-this tree, which builds 1.0 in ``build/`` beside revision B.
+that commit's tree, which builds 1.0 in ``build/`` beside revision B.

@@ -80,19 +80,18 @@ Open:
 - Release 2.0: lower power on a new layout of revision B's function, with own goals of at most
   43.5 mW a partition and 182.3 mW for the block over the sustained workload (85% of release
   1.1's), both levels laid out anew with every shape inside the die, and new hand-off views. The
-  mainline's layout is not signed off yet, and `runs/signoff.csv` still holds release 1.0's
-  recorded figures for `psf_part` and `psf_top`.
-- `psf_part_global_route_overflow` (in `signoff/pending`): in both releases the partition's
-  global routing ends 6 tracks over the adjusted capacity at the first route and 7 after the
-  repairs, all on Metal2 with free tracks, before the detailed router ends with no violation;
-  27 layout trials did not reach zero. The mainline's first layout gives the same figures.
-- Weaknesses of the released hand-off views, in the integration notes: the LEF obstruction
-  starts 0.22 um below the die's south edge (the bottom row's VSS rail, which a metal-only
-  change can't move); the kit's extraction rules hold one model, so each level has one SPEF for
-  both corners; the Liberty models leave out the reset bounds that the constraints set with
-  `-to`.
-- In release 1.1, the top's static drop uses 0.93% of its 1.0% share, and its hold slack is
-  +0.035 ns at the fast corner: both met, with little margin.
+  RTL changes, the new layout and its views are in, and the partition's power check on it read
+  35.52 mW (`runs/2026-12-26-release-2.0-layout.rst`), but the mainline's layout is not signed
+  off yet, and `runs/signoff.csv` still holds release 1.0's recorded figures for `psf_part` and
+  `psf_top`.
+- Listed in `signoff/pending`: the partition's global-route overflow (13 tracks at the first
+  route, 13 after the repairs on the current layout; 6 and 7 in releases 1.0 and 1.1) and the
+  top's, new in this layout at the east end of `u_rbuf`'s access band (15 and 21), each cleared
+  by the detailed router; the eight-lane branch of the template read split, which no run
+  reaches; the March engines' hold branches, which only scan shift reaches under the new gates.
+- Weaknesses of the hand-off views, in the integration notes: the kit's extraction rules hold
+  one model, so each level has one SPEF for both corners; the Liberty models leave out the reset
+  bounds that the constraints set with `-to`.
 
 ## Using the repository
 
