@@ -42,6 +42,15 @@ foreach index $ports {
   }
 }
 
+# Setup repair takes a buffer out where it only adds delay, and a chain that
+# starts at the port's own register then met its port with no buffer
+# (scan_in[1] in run top-12), so these buffers are kept as they are.
+foreach inst [$block getInsts] {
+  if {[string match scan_port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # spare clusters
 # The partitions carry their own clusters, and the plain channels between
 # them hold no logic, so only the north band and the south strip count.

@@ -86,7 +86,7 @@ Open:
   `psf_top`.
 - Listed in `signoff/pending`: the partition's global-route overflow (13 tracks at the first
   route, 13 after the repairs on the current layout; 6 and 7 in releases 1.0 and 1.1) and the
-  top's, new in this layout at the east end of `u_rbuf`'s access band (15 and 21), each cleared
+  top's, new in this layout at the east end of `u_rbuf`'s access band (0 and 6), each cleared
   by the detailed router; the eight-lane branch of the template read split, which no run
   reaches; the March engines' hold branches, which only scan shift reaches under the new gates.
 - Weaknesses of the hand-off views, in the integration notes: the kit's extraction rules hold
