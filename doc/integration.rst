@@ -95,7 +95,7 @@ clock       period                              logic                       pin 
 clk         7.8125 ns (128 MHz), 40 ns in       windows, fits, results,     2,111.04
             scan shift                          memories, self-test
 ring_clk    40 ns (25 MHz)                      ring nodes                  507.84
-tck         100 ns (10 MHz)                     TAP                         1,941.12
+tck         100 ns (10 MHz)                     TAP                         1,968.96
 ==========  ==================================  ==========================  ===========
 
 ``clk`` shares its root with the digitizer columns and the serializer. The block's insertion
@@ -297,10 +297,17 @@ shape), ``edge``, and ``partition`` (for a digitizer pin, the partition that its
 ``views/psf_top_spares.csv`` lists the spare cells for metal-only changes, with the columns
 ``cluster``, ``instance``, ``master``, ``x_um`` and ``y_um`` (the lower-left corner of the cell
 in the block's coordinates), ``level`` (``top`` or ``partition``), ``partition`` and ``used``
-(``yes`` for the cells that revision B took). There are 452 clusters, 116 in the top and 84 in
-each partition. Each holds a NAND2, a NOR2, an inverter, a buffer, a 2-input mux and a scan
-flop, with their inputs tied low, and every point of each level's rows is within 150 um of one
-that still has free cells. Revision B uses 3 cells at the top and 13 in each partition.
+(``yes`` for a cell that a metal-only change has taken, none in release 2.0). There are 444
+clusters, 108 in the top and 84 in each partition. Each holds a NAND2, a NOR2, an inverter, a
+buffer, a 2-input mux and a scan flop, with their inputs tied low, and every point of each
+level's rows is within 150 um of one. Revision B's metal-only change of release 1.0 used 3
+cells at the top and 13 in each partition of that layout; release 2.0 holds its logic in the
+netlist and leaves every spare free.
+
+Release 2.0 is a new layout, so every position in both maps is new. The pins keep their edges
+and groups (each digitizer port over its own partition, the result port under ``u_rbuf``,
+``clk`` and ``ring_clk`` where they were), but 324 of the 482 pins moved from their release 1.1
+positions.
 
 Revision B
 ----------

@@ -120,6 +120,61 @@ lengthened the memory's data nets across the band's end instead. The lower Metal
 the top's sparse rows and was kept. The overflow is listed (``psf_top_global_route_overflow``)
 with the figures of the release layout; the detailed router ends with no violation there.
 
+Power
+-----
+
+The partition's power check in the recording run (part-13, commit 602936d) reads 35.08 mW over
+the sustained workload's window, against 51.22 mW in release 1.1 (part-b2), and the goal of
+43.5 mW. ``scripts/power_by_unit.py`` totals both runs by unit (mW)::
+
+    ===================  =======  =======  =======
+    unit                 1.1 mW   2.0 mW   change
+    ===================  =======  =======  =======
+    clock network          9.359    6.126   -3.233
+    template memory A      6.486    3.330   -3.156
+    template memory B      6.399    3.131   -3.268
+    engine control         3.979    3.442   -0.537
+    fit lane 0             3.475    3.463   -0.012
+    fit lane 1             3.422    3.467   +0.045
+    fit lane 2             3.405    3.458   +0.053
+    fit lane 3             3.390    3.424   +0.034
+    memory self-test       3.388    0.209   -3.179
+    energy                 2.051    2.055   +0.004
+    walk unit              1.540    0.186   -1.354
+    output FIFO            1.382    0.056   -1.326
+    ring                   0.561    0.561   +0.000
+    select                 0.520    0.505   -0.015
+    window loader          0.489    0.481   -0.008
+    configuration          0.465    0.462   -0.003
+    template port          0.301    0.132   -0.169
+    window memory          0.293    0.293   +0.000
+    window input           0.195    0.194   -0.001
+    walk memory            0.084    0.084   +0.000
+    resets                 0.013    0.013   +0.000
+    ports                  0.007    0.004   -0.003
+    spare cells            0.006    0.000   -0.006
+    ===================  =======  =======  =======
+    **total**             51.215   35.080  -16.135
+    ===================  =======  =======  =======
+
+Each change's saving, from the units it touched in the same layout:
+
+====  ===========================================================  =========
+item  units                                                        saving
+====  ===========================================================  =========
+P1    template memories A and B, their pin registers (engine        7.13 mW
+      control) and the template port
+P2    memory self-test engines                                      3.18 mW
+P3    output FIFO                                                   1.33 mW
+P4    walk unit                                                     1.35 mW
+all   clock network, the leaves that the new gates stop             3.23 mW
+====  ===========================================================  =========
+
+The template memories now read in 37% and 35% of the cycles, where both read in 72% in 1.1.
+Registers, macros and the clock network all fell (sequential 23.61 to 17.02 mW, macro 13.08 to
+6.78 mW, clock 9.49 to 6.31 mW), while the lanes, energy and select units, which work through
+the whole window, are unchanged. Leakage (0.016 mW) is too small to matter at this corner.
+
 The overflow's attempt
 ----------------------
 

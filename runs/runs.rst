@@ -38,6 +38,17 @@ route-12    dc74034   psf_top   detailed route  +0.507  0.00    +0.043  0       
 eco-b1      abe5a30   psf_part  ECO, rev. B     +0.120  0.00    +0.210  --        0    797,320
 eco-b1      abe5a30   psf_top   ECO, rev. B     +0.500  0.00    +0.170  --        0    175,157
 eco-b2      aabbfbf   psf_top   ECO, rev. B     +0.500  0.00    +0.170  --        0    175,157
+route-13    f50aabf   psf_part  detailed route  +0.253  0.00    +0.075  6 / 7     0    787,177
+route-13    f50aabf   psf_top   detailed route  +0.119  0.00    +0.028  4 / 23    0    175,716
+route-14    f50aabf*  psf_top   global route    n/r     n/r     n/m     206/209   --   n/r
+route-15    f50aabf*  psf_part  detailed route  +0.007  0.00    +0.068  8 / 7     0    n/r
+route-16    f50aabf*  psf_part  detailed route  -0.060  -0.11   +0.062  4 / 9     0    n/r
+route-17    f50aabf*  psf_part  detailed route  -0.111  -0.23   +0.068  7 / 6     0    n/r
+route-18    5f38052   psf_part  detailed route  +0.481  0.00    +0.074  3 / 11    0    781,408
+route-18    5f38052   psf_top   detailed route  +0.387  0.00    +0.030  0         0    177,448
+route-19    5f38052*  psf_part  detailed route  +0.489  0.00    n/r     20 / 22   0    n/r
+route-20    602936d   psf_part  detailed route  +0.368  0.00    +0.073  13 / 13   0    787,392
+route-20    602936d   psf_top   detailed route  +0.260  0.00    +0.085  15 / 21   0    177,182
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -51,7 +62,14 @@ partition is that of route-5, whose global routing still ends 6 tracks over. rou
 layout of the ``make signoff`` of runs part-6 and top-5, on a fresh checkout with the Activ fill;
 its partition's global routing ends 6 tracks over at the first route and 7 after the repairs.
 route-10 is the layout of the ``make signoff`` of runs part-7 and top-6 on a fresh checkout of
-8e5fc87; its final DEF files equal those of route-9. The synthesis
+8e5fc87; its final DEF files equal those of route-9. route-13 to route-20 are the layouts of
+release 2.0 (``2026-12-26-release-2.0-layout.rst``), with the overflow of the first route and
+after the repairs: route-13 is revision B's RTL as the mainline (CI on a fresh clone), route-14
+the top with its core a row above the south edge, route-15 to route-17 the gated RTL before the
+read registers went to the memories' pins (the first layout, the 2 ns ``part_id`` budget, and the
+clock lead counted to the earliest register), route-18 CI on 5f38052, route-19 the attempt at
+the partition's overflow, and route-20 the release layout (CI on 602936d). A ``*`` marks a
+commit with uncommitted changes of the RTL or the flow on top, the ones that the record names. The synthesis
 slack is with ideal clocks and wires estimated from fan-out, before any repair; the synthesis
 tool's own layout estimate for synth-l4 was +0.06 ns.
 
@@ -181,3 +199,7 @@ Records
 - ``2026-12-26-revision-b-bench.rst``: revision B in the testbench and its wrong-RTL patches.
 - ``2026-12-26-revision-b-eco.rst``: revision B's change lists and ECO stages, the frozen
   check, the top's supply shapes outside the die, and the sign-off runs of both revisions.
+- ``2026-12-26-power-by-unit.rst``: release 1.1's power totalled by unit, and its largest items.
+- ``2026-12-26-release-2.0-layout.rst``: revision B's RTL as the mainline, the layouts of the
+  gated RTL, the shapes inside the die, the own checks that CI found failing, and the attempts
+  at both levels' global-route overflow.
