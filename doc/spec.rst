@@ -553,7 +553,9 @@ north band has no rows: it carries the power grid, the top's routes, and Metal a
 rows                    where                                   area, um2    for
 ======================  ======================================  ===========  ====================
 south-edge band         two rows along the die's south edge,    31,915       buffers of the south
-                        whole width                                          port pins
+                        whole width (from release 2.0 a row                  port pins
+                        above it and four sites in from the
+                        ends)
 partition-edge band     three rows under the partitions' south  47,873       edge registers,
                         edges (below their one-row keep-out),                repeaters of the
                         whole width                                          partitions' result,
@@ -847,17 +849,17 @@ holds. The other macro's word is captured in ``pin_a`` or ``pin_b`` and never se
 Changes
 ~~~~~~~
 
-=====  ==================================================================  =============
-item   change                                                              expected
-=====  ==================================================================  =============
-P1     The engine asks for each template macro on its own                  -6.3 mW
+=====  ======================================================================  =============
+item   change                                                                  expected
+=====  ======================================================================  =============
+P1     The engine asks for each template macro on its own                      -6.3 mW
        (``tpl_read_a``, ``tpl_read_b``). A step read whose word lands in
        half 1 (issued at steps 14 to 29, where step + 2 reaches 16)
        enables ``u_tpl_b`` only, and every other engine read ``u_tpl_a``
        only. With eight lanes there is one half, and every read enables
        both. ``pin_a`` and ``pin_b`` load in the cycle after a read of
        their own macro, each through its own clock gate.
-P2     Each MBIST engine's registers sit behind clock gates: the              -3.2 mW
+P2     Each MBIST engine's registers sit behind clock gates: the               -3.2 mW
        operation registers load while the port opens or marches,
        ``dout_q`` and the due expected value on a compare sent, the sent
        expected value on a compare issued, and the sequencer, with
@@ -867,12 +869,12 @@ P2     Each MBIST engine's registers sit behind clock gates: the              -3
 P3     The output FIFO's three ring entries each load through a gate           -1.0 mW
        enabled by a write to that entry, and ``out_data`` through one
        enabled by a new head word.
-P4     In the walk unit, the bin and interpolation registers load only        -1.3 mW
+P4     In the walk unit, the bin and interpolation registers load only         -1.3 mW
        while ``busy``, ``capture`` only in the cycle after the walk memory
        was enabled, the walk memory's address, data and write registers
        only when the memory is enabled in the next cycle, and the result's
        intake, pulse and time registers on their own load conditions.
-=====  ==================================================================  =============
+=====  ======================================================================  =============
 
 All four cut the clock network too, since the tree builder hangs the gated registers below their
 gate, and the same MBIST engine serves ``u_rbuf`` at the top. Together they should take the

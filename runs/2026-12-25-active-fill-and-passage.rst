@@ -12,12 +12,12 @@ that no row covers is open: strips of about 1.5 um round the memories (their kee
 fill rules' distances) and along the core's edges, and at the top the channels and bands
 without rows. On the layout of commit 77f763d:
 
-=========  ==============================  =========  =============
-level      squares                         area       share of die
-=========  ==============================  =========  =============
-psf_part   2,950 of 1 um                   2,950 um2  0.16%
-psf_top    3,336 of 3.4 um, 6,422 of 1 um  44,986 um2 0.51%
-=========  ==============================  =========  =============
+=========  ==============================  ==========  =============
+level      squares                         area        share of die
+=========  ==============================  ==========  =============
+psf_part   2,950 of 1 um                   2,950 um2   0.16%
+psf_top    3,336 of 3.4 um, 6,422 of 1 um  44,986 um2  0.51%
+=========  ==============================  ==========  =============
 
 The kit's Activ filler table (its DRC script, table ``activfiller``, which holds the rules on
 fill to Activ, Cont, GatPoly, NWell, TRANS and PWell block) found no violation on the filled

@@ -38,18 +38,18 @@ and ``u_rbuf``, and stood at 23.0% against 62%. Its rows now lie only where its 
 (the specification's floorplan section gives the bands), and the floorplan sizes the logic block
 east of ``u_rbuf`` from the netlist.
 
-==========================================  ===============  ===============  ===============
-top                                         before (8e5fc87)  9eece43          dc74034
-==========================================  ===============  ===============  ===============
-rows                                        1,083,335 um2    307,973 um2      307,824 um2
-utilization at the floorplan                23.0%            61.8%            61.9%
-utilization placed                          25.9%            70.9%            71.0%
-spare clusters, farthest point              62, 142 um       116, 140 um      116, 140 um
-global-route overflow, first / repaired     0 / 0            0 / 1            0 / 0
-setup / hold at the routed stage            +0.489 / +0.071  +0.514 / +0.049  +0.507 / +0.043
-flat setup / hold, clk insertion / skew     +0.117 / +0.043  +0.117 / +0.058  +0.117 / +0.037
-                                            2.873 / 0.520    2.862 / 0.511    2.881 / 0.505
-==========================================  ===============  ===============  ===============
+==========================================  ================  ================  ================
+top                                         before (8e5fc87)  9eece43           dc74034
+==========================================  ================  ================  ================
+rows                                        1,083,335 um2     307,973 um2       307,824 um2
+utilization at the floorplan                23.0%             61.8%             61.9%
+utilization placed                          25.9%             70.9%             71.0%
+spare clusters, farthest point              62, 142 um        116, 140 um       116, 140 um
+global-route overflow, first / repaired     0 / 0             0 / 1             0 / 0
+setup / hold at the routed stage            +0.489 / +0.071   +0.514 / +0.049   +0.507 / +0.043
+flat setup / hold, clk insertion / skew     +0.117 / +0.043   +0.117 / +0.058   +0.117 / +0.037
+                                            2.873 / 0.520     2.862 / 0.511     2.881 / 0.505
+==========================================  ================  ================  ================
 
 The first placement kept the placer's density of 0.5, which the old rows had allowed. With
 rows at 62% that target can't be met in the logic block, so the placer spread its cells along
@@ -116,21 +116,21 @@ CI (``.ci/run`` on a fresh clone with an empty home) passed on commit dc74034 in
 ``make signoff RECORD=1`` on a fresh checkout of dc74034 then ran both levels and every own
 check in 71 minutes (runs part-9 and top-8):
 
-=====================================  ======================  ======================
-figure                                 before (part-7, top-6)  after (part-9, top-8)
-=====================================  ======================  ======================
-partition verdict                      OPEN (TM2.c)            PASS, 29 checks
-top verdict                            OPEN (drc, lvs, levels) PASS, 31 checks
-partition power                        27.48 mW (whole run)    51.21 mW (window)
-block power                            120.23 mW (whole run)   214.52 mW (window)
-partition static drop                  0.068%                  0.068%
-top static drop                        0.50% VSS, 0.29% VDD    0.93% VSS, 0.53% VDD
-top setup / hold                       +0.489 / +0.071 ns      +0.508 / +0.035 ns
-partition setup / hold                 +0.169 / +0.056 ns      +0.169 / +0.056 ns
-flat setup / hold                      +0.117 / +0.043 ns      +0.117 / +0.037 ns
-Activ density of the die               36.09%                  37.05%
-top DRC                                14,336 markers          clean
-=====================================  ======================  ======================
+=====================================  ========================  ========================
+figure                                 before (part-7, top-6)    after (part-9, top-8)
+=====================================  ========================  ========================
+partition verdict                      OPEN (TM2.c)              PASS, 29 checks
+top verdict                            OPEN (drc, lvs, levels)   PASS, 31 checks
+partition power                        27.48 mW (whole run)      51.21 mW (window)
+block power                            120.23 mW (whole run)     214.52 mW (window)
+partition static drop                  0.068%                    0.068%
+top static drop                        0.50% VSS, 0.29% VDD      0.93% VSS, 0.53% VDD
+top setup / hold                       +0.489 / +0.071 ns        +0.508 / +0.035 ns
+partition setup / hold                 +0.169 / +0.056 ns        +0.169 / +0.056 ns
+flat setup / hold                      +0.117 / +0.043 ns        +0.117 / +0.037 ns
+Activ density of the die               36.09%                    37.05%
+top DRC                                14,336 markers            clean
+=====================================  ========================  ========================
 
 The top's drop now uses 93% of its 1.0% share at the sustained power, with the partitions' 0.068%
 on top: 1.0% of the 1.6% that the requirements allow at that power. Its worst point is on VSS,
