@@ -65,23 +65,24 @@ engines on four-pass fits back to back, over the window that the testbench print
 typical corner, 1.2 V and 25 C. The limits at that power are 1.0% for the top and 0.6% for a
 partition, which is 2% in all at 1.25 times the power (the specification, section Power).
 
-The figures are from runs part-9 and top-8 (the closing sign-off of commit dc74034). The current
-per tap is the rail's current at 1.25 times the block's power, shared evenly over its six taps;
-the taps' own shares were not extracted. The drop at 1.25 times the power is 1.25 times the
-figure below, since static drop scales with current.
+The figures are from the recording run of release 2.0 (runs part-14 and top-13). The current per tap is
+the rail's current at 1.25 times the block's power, shared evenly over its six taps; the taps'
+own shares were not extracted. The drop at 1.25 times the power is 1.25 times the figure below,
+since static drop scales with current. Release 1.1's figures are given beside them.
 
 .. table:: Power and static drop
 
-   ================================================  ==============================  =======
-   figure                                            value                           limit
-   ================================================  ==============================  =======
-   block power over the workload window              214.52 mW
-   rail current at 1.25 times that power             223.5 mA
-   current per tap, six a rail, at 1.25 times        37.2 mA
-   static drop of the top, taps to partition pins    0.93% (VSS), 0.53% (VDD)        1.0%
-   power of one partition over the window            51.21 mW
-   static drop of a partition                        0.068%                          0.6%
-   ================================================  ==============================  =======
+   ================================================  ==================  ==================  =======
+   figure                                            release 2.0         release 1.1         limit
+   ================================================  ==================  ==================  =======
+   block power over the workload window              149.16 mW           214.55 mW
+   rail current at 1.25 times that power             155.4 mA            223.5 mA
+   current per tap, six a rail, at 1.25 times        25.9 mA             37.2 mA
+   static drop of the top, taps to partition pins    0.64% (VSS),        0.93% (VSS),        1.0%
+                                                     0.36% (VDD)         0.53% (VDD)
+   power of one partition over the window            35.08 mW            51.22 mW
+   static drop of a partition                        0.050%              0.068%              0.6%
+   ================================================  ==================  ==================  =======
 
 Clocks
 ------
@@ -101,23 +102,23 @@ tck         100 ns (10 MHz)                     TAP                         1,96
 ``clk`` shares its root with the digitizer columns and the serializer. The block's insertion
 delay from its ``clk`` pin is budgeted at 5.1 ns at most so that the three can be balanced, and
 its skew at 0.7 ns. The figures below are from flat timing of both levels with their parasitics
-(``make flat-timing``) on the layout of commit dc74034, in which the top's logic block starts
-20 um east of the keep-out around ``u_rbuf``.
+(``make flat-timing``) on the layout of release 2.0.
 
 ==============================================  =====================  =====================
 clk tree, from the block's pin                  slow (1.08 V, 125 C)   fast (1.32 V, -40 C)
 ==============================================  =====================  =====================
-insertion delay, latest sink                    2.881 ns               1.384 ns
-late arrivals over all 29,190 sinks             2.093 to 2.881 ns      0.920 to 1.384 ns
-early arrivals over all sinks                   1.894 to 2.606 ns      0.832 to 1.252 ns
-skew over the 29,173 registers                  0.505 ns               0.377 ns
-spread over all sinks, memories included        0.788 ns               0.464 ns
+insertion delay, latest sink                    3.012 ns               1.270 ns
+late arrivals over all 29,206 sinks             2.316 to 3.012 ns      1.013 to 1.270 ns
+early arrivals over all sinks                   2.095 to 2.725 ns      0.916 to 1.149 ns
+skew over the 29,189 registers                  0.401 ns               0.156 ns
+spread over all sinks, memories included        0.696 ns               0.258 ns
 ==============================================  =====================  =====================
 
-The 17 memories take their clock 0.252 to 0.359 ns (slow corner) ahead of the registers that
-capture their data, on purpose, which is why the spread is larger than the skew. In the same run
-the worst setup slack over the three modes is +0.117 ns (slow corner) and the worst hold slack
-+0.037 ns (fast corner).
+The 17 memories take their clock 0.251 to 0.358 ns (slow corner) ahead of the registers that
+capture their data, on purpose, which is why the spread is larger than the skew. The insertion
+delay is 0.13 ns longer than in release 1.1 (2.881 ns), because the partition's tree gained a
+level with the new clock gates. In the same run the worst setup slack over the three
+modes is +0.344 ns (slow corner) and the worst hold slack +0.046 ns (fast corner).
 
 Port timing
 -----------
@@ -172,8 +173,8 @@ period. For the two resets the budget is the bound on the spread from the pin to
 analysis in each mode and have no arcs.
 
 ``make views-check`` holds the models to the flat timing of the routed layout at both corners,
-within 25 ps, which is half the hold uncertainty. On the current views the largest difference is
-9 ps. The check covers the digitizer, result, ring and TAP ports of the top and the partition's
+within 25 ps, which is half the hold uncertainty. On the views of release 2.0 the largest
+difference is 11 ps. The check covers the digitizer, result, ring and TAP ports of the top and the partition's
 own ports, and leaves the scan and reset arcs out.
 
 Resets
@@ -278,13 +279,13 @@ chains                 bits                   clock       chains  flops per chai
 =====================  =====================  ==========  ======  ==========================
 top                    0 to 2                 clk         3       442, 442, 441
 top                    3                      ring_clk    1       170
-``u_partK``            4 + 14K to 16 + 14K    clk         13      536 (eleven), 537 (one),
-                                                                  530 (one)
+``u_partK``            4 + 14K to 16 + 14K    clk         13      536 (twelve), 534 (one)
 ``u_partK``            17 + 14K               ring_clk    1       170
 =====================  =====================  ==========  ======  ==========================
 
-The longest chain is 537 flops, against a limit of 600 in the specification, section Scan. It
-is the eighth chain of each partition, which holds the STATUS[9] register of revision B.
+The longest chain is 536 flops, against a limit of 600 in the specification, section Scan. Each
+chain starts on a register that no clock gate drives, so that its scan input is timed against
+the ungated clock.
 
 Pin map and spare map
 ---------------------
@@ -308,6 +309,23 @@ Release 2.0 is a new layout, so every position in both maps is new. The pins kee
 and groups (each digitizer port over its own partition, the result port under ``u_rbuf``,
 ``clk`` and ``ring_clk`` where they were), but 324 of the 482 pins moved from their release 1.1
 positions.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps revision B's ports, registers, identifiers and every result word, so software
+and the chip's test programs written for release 1.1 need no change. What changes for the
+integrator is the layout and its views.
+
+* Power: 149.16 mW for the block over the sustained workload, 35.08 mW a partition, against
+  214.55 and 51.22 mW in release 1.1. The static drop of the top is 0.64% (VSS) and 0.36% (VDD)
+  (section Supply).
+* Views: every file under ``views/`` is new. 324 of the 482 pins moved (section Pin map and
+  spare map), and the port timing of the models moved with the new clock tree (section Port
+  timing). The LEF obstruction is exactly the outline.
+* Scan: the chains keep their ports and clocks, with 536 flops at most, and their order inside
+  changed.
+* Spares: 444 clusters, all free, in new places.
 
 Revision B
 ----------
@@ -417,12 +435,20 @@ figures within 1%, so the committed views match the layout that was signed off.
 Known misses and weaknesses
 ---------------------------
 
-One item is listed as a miss.
+Two items are listed as misses, both global-route overflow that the detailed router clears.
 
-* Global routing of the partition ends 6 tracks over the adjusted capacity at the first route
-  and 7 after the repairs, on Metal2 beside and above ``u_tpl_b``. The detailed router finds
-  free tracks there and ends with no violation (run route-9). Over 27 layout trials the count
-  did not reach zero, and the outline is fixed since RTL freeze.
+* Global routing of the partition ends 13 tracks over the adjusted capacity at the first route
+  and 13 after the repairs (6 and 7 in releases 1.0 and 1.1), on Metal2 in the passage east of
+  the memory stack beside ``u_tpl_b`` and ``u_walk``. The detailed router finds free tracks there
+  and ends with no violation. 27 layout trials for 1.0 and one for 2.0 did not bring the count
+  to zero, and the outline is fixed since RTL freeze.
+* Global routing of the top ends 0 tracks over at the first route and 6 after the repairs, on
+  Metal3 at the east end of ``u_rbuf``'s access band, which the release 2.0 rows' margin from the
+  south edge narrowed. The detailed router ends with no violation there.
+
+Two items of the testbench are listed as well: the template read split's branch for eight lanes
+has no run, and the March engines' hold branches under the new gates are reached only in scan
+shift. Neither affects the block as built.
 
 The kit's memory layout has Metal1 pins off the 5 nm grid. The top's sign-off takes each
 partition as a black box once the partition has passed its own sign-off, so it no longer
@@ -435,18 +461,16 @@ The mode SDCs stand alone: each holds the shared top constraints and gives the p
 as numbers, measured on the routed layout from the clock arrival at a reference register of each
 clock at its corner, so that a chip flow reads them without any file of this machine. ``make
 handoff-read-check`` reads each in a clean session from the hand-off files alone and fails on
-any error or unexpected warning. On the layouts of release 1.0 and of revision B (the own
-checks beside run top-b2, and in the release run of 1.1 beside top-b3) they came out at most
-13 ps more pessimistic than the flat timing (fast hold, +0.0245 against +0.037 ns), because a
-number can't carry the common clock path credit that a register pin gets.
+any error or unexpected warning. On the layouts of release 1.0 and of revision B they came out
+at most 13 ps more pessimistic than the flat timing (fast hold, +0.0245 against +0.037 ns),
+because a number can't carry the common clock path credit that a register pin gets; the release
+2.0 run read them again on its layout.
 
-The views have three weaknesses that the integrator should allow for.
+The views have two weaknesses that the integrator should allow for.
 
-* The LEF obstruction reaches 0.22 um below the die's south edge, because of the bottom row's
-  VSS rail (see Placement on the chip).
 * Each level has one SPEF with nominal parasitics, which serves both corners, since the kit's
   extraction rules hold a single model.
 * The Liberty models leave out path exceptions with ``-through`` or ``-to``, among them the
   resets' bounds up to the partitions' pins. The models give each reset a release arc to its
-  clock (1.590 ns for ``rst_n`` at the slow corner), and a chip-level check of the reset arcs
+  clock (-0.108 ns for ``rst_n`` at the slow corner), and a chip-level check of the reset arcs
   may come out tight.

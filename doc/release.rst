@@ -173,3 +173,111 @@ that the constraints set with ``-to``.
 To rebuild release 1.1, check out 8092d8d with an empty ``build/`` and run ``make signoff`` and
 ``make handoff``. To rebuild release 1.0, check out 3f85541 the same way, or run ``make`` in
 that commit's tree, which builds 1.0 in ``build/`` beside revision B.
+
+Release 2.0
+===========
+
+Release 2.0 of the pulse-timing back end is the commit that adds this section, on 5e7e8af. It has revision B's function, registers
+and identifiers (ID 0x0000_0000_5053_4602, IDCODE 0x1505_3001), on a new layout of both levels
+that draws 35.08 mW a partition and 149.16 mW for the block over the sustained pileup workload,
+against 51.22 and 214.55 mW in release 1.1.
+
+What changed from 1.1
+---------------------
+
+- Source: revision B's RTL, model, testbench and run list are the mainline's, and ``make``
+  builds them in ``build/`` with no patched copy. The testbench is release 1.1's.
+- RTL (specification, section Release 2.0 power plan): each engine read enables only the
+  template memory whose word the lanes take (P1), and clock gates stop the self-test engines
+  (P2), the output FIFO's words (P3) and the walk unit's registers (P4) while they hold. Every
+  result word, register and port cycle is as in 1.1, and the testbench's twelve runs pass
+  unchanged on the RTL and the final netlists.
+- Layout: both levels are laid out anew with the same outlines. The partition's memory read
+  registers sit at the memories' pins, the memory clock leads are measured again on the
+  extracted layout, the top's rows keep inside the die, and the scan chains start on ungated
+  registers (``runs/2026-12-26-release-2.0-layout.rst``).
+- Hand-off: the views under ``views/`` are new. The LEF obstruction is exactly the outline (it
+  started 0.22 um below the south edge in 1.0 and 1.1), and 324 of the 482 pins moved, so the
+  pin and spare maps must be taken again. The integration notes give the new port timing.
+
+Power
+-----
+
+From the power checks of release 1.1's release run (part-b2, top-b3) and of release 2.0's
+recording run (part-14, top-13) (mW):
+
+===================================  ===========  ===========  ===========  ===========
+group                                partition    partition    top's own    top's own
+                                     1.1          2.0          1.1          2.0
+===================================  ===========  ===========  ===========  ===========
+total                                51.22        35.08        9.69         8.84
+internal                             41.82        27.28        7.99         7.25
+switching                            9.38         7.78         1.70         1.59
+leakage                              0.016        0.016        0.010        0.010
+clock network                        9.49         6.31         2.91         2.88
+registers                            23.61        17.02        6.70         5.88
+logic                                5.03         4.97         0.05         0.05
+memories                             13.08        6.78         0.03         0.03
+**block** (four partitions and top)  **214.55**   **149.16**
+static drop                          0.068%       0.050%       0.93% (VSS)  0.64% (VSS)
+===================================  ===========  ===========  ===========  ===========
+
+The partition's savings by change are in the run record of the layout: the template reads
+(P1) 7.13 mW, the self-test engines (P2) 3.18 mW, the output FIFO (P3) 1.33 mW, the walk unit
+(P4) 1.35 mW, and the clock network that the new gates stop 3.23 mW.
+
+Verdicts
+--------
+
+One ``make signoff RECORD=1`` ran on a fresh checkout of 5e7e8af with an empty ``build/`` (runs
+part-14 and top-13; 60 minutes for the flow, the partition's sign-off and the own checks, and
+48 for the top's sign-off with four cores, which was started again by hand in the same checkout,
+as ``runs/runs.rst`` says). The release run follows.
+
+=========  =======================  ===================================================
+level      verdict                  main figures
+=========  =======================  ===================================================
+psf_part   SIGNOFF PASS, 29 checks      setup +0.304 ns, hold +0.058 ns, 35.08 mW, drop
+                                    0.050%, mutants 28 of 30
+psf_top    SIGNOFF PASS, 31 checks      setup +0.286 ns, hold +0.070 ns, 149.16 mW for the
+                                    block, drop 0.64%, mutants 27 of 30
+=========  =======================  ===================================================
+
+The run recorded each level's main figures into ``runs/signoff.csv``, and the top found the
+committed views equal to the rebuilt ones (5 of 5). Both power goals are met (``goals``). Every
+own check passed in the same run: floorplan (starting utilization 63.8% and 61.9%), scan, spares
+and decap, routing with the two listed overflows, flat timing and the clock budgets (setup
++0.344 ns, hold +0.046 ns, insertion 3.012 ns, skew 0.401 ns, memory leads 0.251 to 0.358 ns),
+the die extent of both levels, equivalence of the final netlists, the strict antenna deck, the
+Metal1 pin grid, the hand-off models against the routed layout (worst 11 ps), the
+stand-alone SDCs read in a clean session, scan shift through all 60 chains (longest 536),
+self-test and TAP on the routed netlists, and the four-state reset check. The runs used
+``signoff run`` without ``--release``, as for 1.0 and 1.1, and the kit's extra DRC decks ran
+and passed at both levels.
+
+Listed items
+------------
+
+- ``psf_part_global_route_overflow``: the partition's global routing ends 13 tracks over the
+  adjusted capacity at the first route and 13 after the repairs (6 and 7 in 1.1), on Metal2 in
+  the passage east of the memory stack; the detailed router ends with no violation. One more
+  attempt for 2.0 (half density and a lower Metal2 reserve in the passage) made it worse.
+- ``psf_top_global_route_overflow``: the top's global routing ends 0 tracks over at the first
+  route and 6 after the repairs, on Metal3 at the east end of ``u_rbuf``'s access band, new in
+  this layout, whose rows now keep a row from the south edge; the detailed router ends with no
+  violation. Six attempts are recorded.
+- ``psf_part_eight_lane_read_split``: the eight-lane branch of the template read split has no
+  run (design review, case E1).
+- ``psf_march_hold_branches``: the March engines' hold branches are reached only in scan shift
+  under the new gates, so coverage lists two branches as uncovered.
+- ``psf_top_control_mutant_march_compare``: a control mutant that stops ``u_part0``'s walk-table
+  March engine from comparing survives (19 of 20 control mutants), because the testbench plants a
+  self-test fault only in ``u_part2``'s ``u_tpl_b``.
+
+The testbench is release 1.1's and was not changed during this work; the items above wait for
+its next change. Weaknesses of the views that remain: each level has one SPEF for both corners,
+and the Liberty models leave out the reset bounds that the constraints set with ``-to``. The
+wrong-RTL patches in ``tests/faults`` were not run again for 2.0.
+
+To rebuild release 2.0, check out its commit with an empty ``build/`` and run ``make signoff``
+and ``make handoff``.

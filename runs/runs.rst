@@ -133,6 +133,11 @@ top-11      8092d8d   psf_top   PASS                       nothing (1.0 in the r
                                                            record compared)
 top-b3      8092d8d   psf_top   PASS                       nothing (release 1.1, record compared)
                       -revb
+part-13     602936d   psf_part  PASS                       nothing (release 2.0 layout, recorded)
+top-12      602936d   psf_top   FAIL, stopped              electrical: scan_in[1] met its chain's
+                                                           register with no buffer
+part-14     5e7e8af   psf_part  PASS                       nothing (recorded)
+top-13      5e7e8af   psf_top   PASS                       nothing (recorded)
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -174,6 +179,16 @@ without recording and ``make handoff`` on a fresh checkout of 8092d8d with an em
 (85 minutes for ``make signoff``, with four cores for each top), whose record check held every
 main figure of the four levels to those of part-11, top-10, part-b1 and top-b2, and whose own
 checks of both revisions all passed.
+
+part-13 and top-12 are the first ``make signoff RECORD=1`` of release 2.0, on a fresh checkout
+of 602936d. The partition passed and recorded its figures; the top failed the electrical check
+on one scan port whose buffer setup repair had taken out, and was stopped before its last
+checks. 8dc00ae kept the buffer. part-14 and top-13 are the ``make signoff RECORD=1`` on a fresh
+checkout of 5e7e8af, whose partition layout equals that of 602936d. The top's sign-off in that
+run refused to start, because the stopped run of top-12 had left files in its output folder
+when that checkout was moved aside, so top-13 is the same ``signoff run signoff/psf_top.toml
+--record -j 4`` started by hand in the same checkout once the folder was cleared, beside the
+make run's own checks, all of which passed.
 
 Records
 -------
