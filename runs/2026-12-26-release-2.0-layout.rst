@@ -175,6 +175,11 @@ Registers, macros and the clock network all fell (sequential 23.61 to 17.02 mW, 
 6.78 mW, clock 9.49 to 6.31 mW), while the lanes, energy and select units, which work through
 the whole window, are unchanged. Leakage (0.016 mW) is too small to matter at this corner.
 
+At the top (run top-13 against top-b3), P2 took ``u_rbuf``'s self-test engine from 0.829 to
+0.018 mW, and the top's own power fell from 9.69 to 8.84 mW; the merger (2.64 mW) and the result
+FIFO (2.30 mW) are as in 1.1. The block draws 149.16 mW against 214.55 mW in 1.1 and the goal of
+182.3 mW.
+
 The overflow's attempt
 ----------------------
 
