@@ -65,7 +65,8 @@ engines on four-pass fits back to back, over the window that the testbench print
 typical corner, 1.2 V and 25 C. The limits at that power are 1.0% for the top and 0.6% for a
 partition, which is 2% in all at 1.25 times the power (the specification, section Power).
 
-The figures are from the recording run of release 2.0 (runs part-14 and top-13). The current per tap is
+The figures are from the release run of release 2.0 (runs part-15 and top-14), equal to those of
+its recording run (part-14 and top-13). The current per tap is
 the rail's current at 1.25 times the block's power, shared evenly over its six taps; the taps'
 own shares were not extracted. The drop at 1.25 times the power is 1.25 times the figure below,
 since static drop scales with current. Release 1.1's figures are given beside them.

@@ -177,7 +177,7 @@ that commit's tree, which builds 1.0 in ``build/`` beside revision B.
 Release 2.0
 ===========
 
-Release 2.0 of the pulse-timing back end is the commit that adds this section, on 5e7e8af. It has revision B's function, registers
+Release 2.0 of the pulse-timing back end is commit 425ee09. It has revision B's function, registers
 and identifiers (ID 0x0000_0000_5053_4602, IDCODE 0x1505_3001), on a new layout of both levels
 that draws 35.08 mW a partition and 149.16 mW for the block over the sustained pileup workload,
 against 51.22 and 214.55 mW in release 1.1.
@@ -232,7 +232,14 @@ Verdicts
 One ``make signoff RECORD=1`` ran on a fresh checkout of 5e7e8af with an empty ``build/`` (runs
 part-14 and top-13; 60 minutes for the flow, the partition's sign-off and the own checks, and
 48 for the top's sign-off with four cores, which was started again by hand in the same checkout,
-as ``runs/runs.rst`` says). The release run follows.
+as ``runs/runs.rst`` says).
+
+The release run, one ``make signoff`` without recording and one ``make handoff`` on a fresh
+checkout of 425ee09 with an empty ``build/`` (runs part-15 and top-14, 85 minutes for the
+sign-off with four cores for the top), ended SIGNOFF PASS at both levels (30 and 32
+checks), with the record check holding every main figure to the recording run's (26 of 26 at the
+partition, all at the top), the committed views equal to the rebuilt ones, and every own check
+passing again. Its figures equal those below.
 
 =========  =======================  ===================================================
 level      verdict                  main figures

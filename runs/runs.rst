@@ -138,6 +138,8 @@ top-12      602936d   psf_top   FAIL, stopped              electrical: scan_in[1
                                                            register with no buffer
 part-14     5e7e8af   psf_part  PASS                       nothing (recorded)
 top-13      5e7e8af   psf_top   PASS                       nothing (recorded)
+part-15     425ee09   psf_part  PASS                       nothing (release 2.0, record compared)
+top-14      425ee09   psf_top   PASS                       nothing (release 2.0, record compared)
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -188,7 +190,11 @@ checkout of 5e7e8af, whose partition layout equals that of 602936d. The top's si
 run refused to start, because the stopped run of top-12 had left files in its output folder
 when that checkout was moved aside, so top-13 is the same ``signoff run signoff/psf_top.toml
 --record -j 4`` started by hand in the same checkout once the folder was cleared, beside the
-make run's own checks, all of which passed.
+make run's own checks, all of which passed. part-15 and top-14 are the release run of release
+2.0: one ``make signoff`` without recording and ``make handoff`` on a fresh checkout of 425ee09
+with an empty ``build/`` (85 minutes for ``make signoff``, with four cores for the top),
+whose record check held every main figure to those of part-14 and top-13 and whose own checks
+all passed. CI passed on 425ee09 in 20 minutes.
 
 Records
 -------
