@@ -19,12 +19,12 @@ of release 1.1's function (revision B: the partition's STATUS[9] UNRESOLVED flag
 memory whose word is used, and clock gates stop the self-test engines, the output FIFO and the
 walk unit while they hold. Over the sustained pileup workload a partition draws 35.08 mW and the
 block 149.16 mW, against 51.22 and 214.55 mW in release 1.1 and the goals of 43.5 and 182.3 mW
-(85% of 1.1's). Its release run, one `make signoff` without recording and one `make handoff` on a fresh
-checkout of 425ee09 with an empty `build/` (runs part-15 and top-14), ended SIGNOFF PASS at both
+(85% of 1.1's). Its release run, one `make signoff` without recording and one `make handoff`
+on a fresh checkout of 425ee09 with an empty `build/` (runs part-15 and top-14), ended SIGNOFF PASS at both
 levels, with the record check holding every main figure to the recording run's and every own
-check passing. Two items stand as listed misses, global-route overflow
-at each level that the detailed router clears, and two review items have no run (see Closed and
-open). Release 1.1 (commit 8092d8d) and release 1.0 (commit 3f85541) stay signed off and are
+check passing. Two items stand as listed misses, global-route overflow at each level that the
+detailed router clears, and three gaps of the testbench are listed with their cases (see Closed
+and open). Release 1.1 (commit 8092d8d) and release 1.0 (commit 3f85541) stay signed off and are
 rebuilt from their commits. Notes: `doc/release.rst`, `doc/integration.rst`.
 
 ## Targets and results
