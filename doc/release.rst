@@ -273,16 +273,18 @@ Listed items
   route and 6 after the repairs, on Metal3 at the east end of ``u_rbuf``'s access band, new in
   this layout, whose rows now keep a row from the south edge; the detailed router ends with no
   violation. Six attempts are recorded.
-- ``psf_part_eight_lane_read_split``: the eight-lane branch of the template read split has no
-  run (design review, case E1).
-- ``psf_march_hold_branches``: the March engines' hold branches are reached only in scan shift
-  under the new gates, so coverage lists two branches as uncovered.
-- ``psf_top_control_mutant_march_compare``: a control mutant that stops ``u_part0``'s walk-table
-  March engine from comparing survives (19 of 20 control mutants), because the testbench plants a
-  self-test fault only in ``u_part2``'s ``u_tpl_b``.
+The two overflows are rows of ``signoff/pending``. Three gaps of the testbench are listed here
+and in the README; no check fails on them, so they are not rows there:
 
-The testbench is release 1.1's and was not changed during this work; the items above wait for
-its next change. Weaknesses of the views that remain: each level has one SPEF for both corners,
+- The eight-lane branch of the template read split has no run (design review, case E1).
+- The March engines' hold branches are reached only in scan shift under the new gates, so
+  coverage lists two branches as uncovered.
+- A control mutant that stops ``u_part0``'s walk-table March engine from comparing survives (19
+  of 20 control mutants), because the testbench plants a self-test fault only in ``u_part2``'s
+  ``u_tpl_b``.
+
+The testbench is release 1.1's and was not changed during this work; these gaps wait for its
+next change. Weaknesses of the views that remain: each level has one SPEF for both corners,
 and the Liberty models leave out the reset bounds that the constraints set with ``-to``. The
 wrong-RTL patches in ``tests/faults`` were not run again for 2.0.
 

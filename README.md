@@ -56,7 +56,8 @@ typical corner over the workload's sustained window.
 | mutants | the limits' bars | 28 of 30 partition, 26 of 30 top, control 20 of 20 | 28 of 30 partition, 27 of 30 top, control 20 of 20 partition, 19 of 20 top | part-15, top-14 |
 | coverage | the limits' bars | lines 99.6%, branches 99.5% partition, 99.3% top | lines 99.6%, branches 99.0% partition, lines 99.6%, branches 98.9% top | as above |
 
-Power by group, from the power checks (mW; the top's own cells, the partitions being counted in the
+Power by group, from the power checks of runs part-b2 and top-b3 (1.1) and part-15 and top-14
+(2.0), in mW (the top's own cells, the partitions being counted in the
 block's figure):
 
 | group | partition 1.1 | partition 2.0 | top's own 1.1 | top's own 2.0 |
@@ -91,7 +92,7 @@ specification (section Release 2.0 power plan) and its review (design review, ca
 a new layout of both levels with every shape inside the die, and its views under `views/`; the
 project's own checks, each seen to fail once on a bad input.
 
-Open, each listed in `signoff/pending`:
+Open, the two misses listed in `signoff/pending`, where the route check reads them:
 
 - `psf_part_global_route_overflow`: the partition's global routing ends 13 tracks over the
   adjusted capacity at the first route and 13 after the repairs (6 and 7 in releases 1.0 and
@@ -101,14 +102,18 @@ Open, each listed in `signoff/pending`:
   route and 6 after the repairs, on Metal3 at the east end of `u_rbuf`'s access band, which the
   new rows' margin from the south edge narrowed; the detailed router ends with no violation.
   Six attempts did not reach zero in every layout.
-- `psf_part_eight_lane_read_split`: the template read split's branch for eight lanes has no run,
-  since the block and its testbench are built at four (design review, case E1).
-- `psf_march_hold_branches`: under the new gates, the March engines' hold branches are reached
-  only in scan shift, so the coverage check lists two branches as uncovered (it passes on its
-  bars).
-- `psf_top_control_mutant_march_compare`: a control mutant that stops the walk-table March
-  engine of `u_part0` from comparing survives the top's mutation check (19 of 20 control
-  mutants), because the testbench plants a self-test fault only in `u_part2`'s `u_tpl_b`.
+
+Testbench gaps that release 2.0 showed, listed here and in `doc/release.rst` with their cases.
+No check fails on them (the coverage and mutation checks pass on their bars), so they are not
+rows of `signoff/pending`; they wait for the testbench's change after release 2.0:
+
+- The template read split's branch for eight lanes has no run, since the block and its
+  testbench are built at four (design review, case E1).
+- Under the new gates, the March engines' hold branches are reached only in scan shift, so the
+  coverage check lists two branches as uncovered (runs part-15 and top-14).
+- A control mutant that stops the walk-table March engine of `u_part0` from comparing survives
+  the top's mutation check (19 of 20 control mutants, runs top-13 and top-14), because the
+  testbench plants a self-test fault only in `u_part2`'s `u_tpl_b`.
 
 Weaknesses of the hand-off views, in the integration notes: the kit's extraction rules hold one
 model, so each level has one SPEF for both corners; the Liberty models leave out the reset
