@@ -227,7 +227,7 @@ Configuration ring. The host keeps to three rules:
 For example (bytes in hex, header first), CTRL.ENABLE of ``u_part1`` (node 2) is set by the
 frame 44 00 00 01 00 00 00 00 00 00 00. Its STATUS is read by 48 01 00 and eight zero bytes.
 A frame 54 with ten zero bytes, sent 32 cycles later, comes back as 55 with the status in bytes
-3 and 4. Reading the top's ID register (node 0, address 0, value 0x0000_0000_5053_4601) is a
+3 and 4. Reading the top's ID register (node 0, address 0, value 0x0000_0000_5053_4602) is a
 quick first check of the ring.
 
 After reset every engine is disabled (CTRL.ENABLE = 0). Load each partition's templates, walk

@@ -7,7 +7,8 @@ memory maps, and the TAP. The last section gives the outcome wherever two reques
 one address or resource. The fit itself and every timing figure are in the specification.
 
 All valid/ready ports transfer a word on a rising clock edge where both valid and ready are high.
-Resets are active low. Bit 0 of every field is its least significant bit.
+Once valid is high, the sender holds it and the data unchanged until the transfer. Resets are
+active low. Bit 0 of every field is its least significant bit.
 
 Ports
 -----
@@ -78,7 +79,7 @@ tms                in   1      tck
 tdi                in   1      tck
 tdo                out  1      tck       changes on the falling edge of ``tck``
 tdo_en             out  1      tck       high only in Shift-IR and Shift-DR, changes with
-                                         ``tdo``
+                                         ``tdo``, falls at once when ``trst_n`` is asserted
 =================  ===  =====  ========  ======================================================
 
 ``scan_in`` and ``scan_out`` of the top hold the top's own chains in bits [3:0] (core chains
@@ -118,7 +119,8 @@ beat     bits        samples
 ``in_ready`` is low while ``u_wbuf`` is full (128 windows), in each cycle in which the loader
 reads ``u_wbuf``, while the partition's synchronized reset is asserted, and while ``bist_run`` is
 high or an MBIST engine is active. At full load the loader takes 4 cycles in 28. A window is
-committed to the queue only when its last beat is written.
+committed to the queue only when its last beat is written. The loader holds up to two more, with
+ENABLE = 0 too, so a disabled partition takes 130 windows before ``in_ready`` stays low.
 
 The partition counts beats from ``rst_n`` on, so after ``rst_n`` the digitizer must restart at
 a header. The count is kept through MBIST (see section Requests that meet).
@@ -279,11 +281,11 @@ DONE = 1, and the flag is cleared. Otherwise it passes unchanged with DONE = 0, 
 repeats it later. A COLLECT is never refused.
 
 The host sends at most one frame to a given node every 32 ``ring_clk`` cycles, header to header,
-and waits the same 32 cycles from a read to its COLLECT. A frame sent earlier is refused, never
-lost. Frames for other nodes may follow back to back, one idle cycle apart. A write takes at
-most about 28 ``ring_clk`` cycles from its header to the idle handshake, even when the
-configuration access waits a whole pass for a spare macro cycle at L = 4, so 32 cycles always
-find the node idle.
+and waits the same 32 cycles from a read to its COLLECT. A frame sent earlier is refused while the
+node's request is still pending, and is never lost. Frames for other nodes may follow back to
+back, one idle cycle apart. A write takes at most about 28 ``ring_clk`` cycles from its header to
+the idle handshake, even when the configuration access waits a whole pass for a spare macro cycle
+at L = 4, so 32 cycles always find the node idle.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +295,8 @@ address            name        type  reset                  contents
 =================  ==========  ====  =====================  ==========================================
 0x000              CTRL        rw    0                      bit 0 ENABLE, the engine may start windows,
                                                             bit 1 CLEAR_UNRESOLVED (revision B only)
-0x001              STATUS      ro                           [7:0] windows in ``u_wbuf`` (0 to 128),
+0x001              STATUS      ro                           [7:0] windows in ``u_wbuf`` not yet read
+                                                            by the loader (0 to 128),
                                                             [8] engine busy, [9] UNRESOLVED
                                                             (revision B only)
 0x010 + p          THRESH[p]   rw    0xFFFFFFFF             [31:0] residual-energy threshold, unsigned
@@ -335,7 +338,8 @@ address[11:10]      memory     word address           data
 3                   none                              reads 0, writes ignored
 ==================  =========  =====================  ========================================
 
-Address bits [15:12], and bits [9:8] for ``u_walk``, are ignored.
+Address bits [15:12], bit 9 for ``u_tpl_a`` and ``u_tpl_b``, and bits [9:8] for ``u_walk``, are
+ignored.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +349,8 @@ address  name          type  contents
 =======  ============  ====  ======================================================
 0x000    ID            ro    identification, its low byte the revision (see below)
 0x001    RESULT_LEVEL  ro    words in the ``u_rbuf`` FIFO, the holding register and
-                             the prefetch FIFO (0 to 517)
+                             the prefetch FIFO (0 to 517, and 517 once results have
+                             backed up)
 other                  ro    reads 0, writes ignored
 =======  ============  ====  ======================================================
 
@@ -415,7 +420,9 @@ walk-unit read and configuration access on    the walk unit goes first
 ``u_walk``
 template or walk-table load during a fit      the fit may use old or new words, word by word. Loads are
                                               meant for CTRL.ENABLE = 0.
-THRESH or SWITCH write during a fit           the fit may use the old or the new value
+THRESH or SWITCH write during a fit           the fit reads THRESH[p] and SWITCH[p] once, when the engine
+                                              takes the window, so every pass uses the old value or
+                                              every pass the new
 CTRL.ENABLE cleared during a fit              the fit finishes and its result is sent, then the engine
                                               idles
 results of several partitions at the merger   round robin. Order is kept within a partition and is free
@@ -434,8 +441,9 @@ MBIST started mid-window                      the beat count is kept. After MBIS
                                               starts a new window.
 ``rst_n`` mid-window                          the partial window is lost, and the digitizer restarts at
                                               a header
-frame to a node with a pending request, or    refused (REFUSED = 1), held registers unchanged
-sent within 32 cycles of the last
+frame to a node with a pending request        refused (REFUSED = 1), held registers unchanged
+(which a frame sent within 32 cycles of the
+last can find)
 frame to a node whose core is in reset        refused (REFUSED = 1), held registers unchanged
 COLLECT before the read has completed         passes with DONE = 0, the host repeats it
 read accepted while older read data is        the older data is lost

@@ -171,6 +171,10 @@ rst_n during MBIST               TAP unchanged, RUN stays as          engines st
                                  written                              contents are pattern data. If RUN
                                                                       is still 1 the March restarts from
                                                                       the beginning after the reset.
+                                                                      With RUN still 1, ``in_ready`` is
+                                                                      high for two clk cycles after the
+                                                                      release, and what it takes then is
+                                                                      discarded.
 trst_n during MBIST              TAP in Test-Logic-Reset, RUN = 0     ``bist_run`` falls, engines abort in
                                                                       the order of section Memory BIST
 reset release                    a node takes the first header that   ``in_ready`` can rise at the second
@@ -384,8 +388,8 @@ Each partition has four ``psf_march`` engines, one per macro, and the top has on
 ``u_rbuf``. All 17 run in parallel at ``clk`` through each macro's BIST port. They run March C-,
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``, once with the solid
 background (0 is all zeros) and once with the checkerboard (0 is 0x5555... on even addresses and
-0xAAAA... on odd addresses, 1 is the complement). That is 20 operations per word, so a 512-word
-macro takes a little over 10,240 clk cycles (80 us).
+0xAAAA... on odd addresses, 1 is the complement). The solid background runs first. That is 20
+operations per word, so a 512-word macro takes a little over 10,240 clk cycles (80 us).
 
 ``A_BIST_EN`` of a macro changes only with ``A_MEN`` and ``A_BIST_MEN`` low for a cycle on each
 side, on an abort too.
