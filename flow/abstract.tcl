@@ -10,7 +10,9 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
   # port delays count from the registers' mean arrival.
   set ::clock_tree_built 1
   load_stage final
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+  # The corner's parasitics, as flat timing and the port timing read them
+  read_spef $::env(SPEF_FILE)
   report_clock_latency
 
   # The top aims its own registers at the partition's mean register latency,

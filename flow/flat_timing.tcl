@@ -1,5 +1,5 @@
 # Flat timing of the whole top at one corner: the top's and the partitions'
-# routed netlists with their own parasitics, every mode in turn
+# routed netlists with their own parasitics at that corner, every mode in turn
 source [file dirname [info script]]/common.tcl
 
 read_physical_views

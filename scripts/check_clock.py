@@ -77,22 +77,22 @@ def main():
         if len(clk) - len(memories) < 1000 or len(memories) != 17:
             item(False, f"clk sinks {corner}", f"{len(clk) - len(memories)} registers and {len(memories)} memories found")
             continue
-        # The memories land 0.2 to 0.4 ns ahead of their registers on purpose, so the skew is read over
-        # the registers, and the memories are held to their lead below.
+        # The memories land 0.2 to 0.4 ns ahead of their registers on purpose, and that lead is part of
+        # the skew, which is read over every sink. The registers' own skew is only noted.
         registers = {pin: entry for pin, entry in clk.items() if pin not in memories}
         late = [entry[1] for entry in clk.values()]
         early = [entry[2] for entry in clk.values()]
+        earliest = min(clk, key=lambda pin: clk[pin][1])
         latest = max(clk, key=lambda pin: clk[pin][1])
-        first = min(registers, key=lambda pin: registers[pin][1])
-        last = max(registers, key=lambda pin: registers[pin][1])
         item(max(late) <= INSERTION_LIMIT, f"clk insertion {corner}",
              f"{max(late):.3f} ns at {latest} (at most {INSERTION_LIMIT})")
-        spread = registers[last][1] - registers[first][1]
+        spread = clk[latest][1] - clk[earliest][1]
         item(spread <= SKEW_LIMIT, f"clk skew {corner}",
-             f"{spread:.3f} ns over {len(registers)} registers, {first} to {last} (at most {SKEW_LIMIT})")
-        earliest = min(clk, key=lambda pin: clk[pin][1])
-        print(f"note  clk spread {corner:<20} {max(late) - min(late):.3f} ns over all {len(clk)} sinks, "
-              f"memories included, from {earliest}")
+             f"{spread:.3f} ns over all {len(clk)} sinks, {earliest} to {latest} (at most {SKEW_LIMIT})")
+        first = min(registers, key=lambda pin: registers[pin][1])
+        last = max(registers, key=lambda pin: registers[pin][1])
+        print(f"note  clk register skew {corner:<13} {registers[last][1] - registers[first][1]:.3f} ns over "
+              f"{len(registers)} registers, {first} to {last}")
         print(f"note  clk early arrivals {corner:<12} {min(early):.3f} to {max(early):.3f} ns")
         worst_slew = max(clk, key=lambda pin: clk[pin][3])
         print(f"note  clk slew {corner:<22} worst {clk[worst_slew][3] * 1000:.0f} ps at {worst_slew}; "
