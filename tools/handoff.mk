@@ -28,8 +28,8 @@ $(TOP_ABSTRACT_SDC): $(TOP_CONSTRAINTS)
 $(TOP_DIR)/psf_top.lef: flow/abstract.tcl $(TOP_DIR)/final.odb $(TOP_ABSTRACT_SDC) $(PART_VIEWS)
 	$(call run_stage,psf_top,flow/abstract.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_ABSTRACT_SDC),$(TOP_VARS) ABSTRACT_VIEW=lef,abstract_lef)
 
-$(TOP_DIR)/psf_top_%.lib: flow/abstract.tcl $(TOP_DIR)/final.odb $(TOP_ABSTRACT_SDC) $(PART_VIEWS)
-	$(call run_stage,psf_top,flow/abstract.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_ABSTRACT_SDC),$(TOP_VARS) ABSTRACT_VIEW=lib CORNER=$*,abstract_$*)
+$(TOP_DIR)/psf_top_%.lib: flow/abstract.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/final_%.spef $(TOP_ABSTRACT_SDC) $(PART_VIEWS)
+	$(call run_stage,psf_top,flow/abstract.tcl,$(TOP_DIR),$(TOP_NETLIST),$(TOP_ABSTRACT_SDC),$(TOP_VARS) ABSTRACT_VIEW=lib CORNER=$* SPEF_FILE=$(TOP_DIR)/final_$*.spef,abstract_$*)
 
 # The router's own first line and its note on early arcs give way to the
 # project's header.
@@ -40,7 +40,7 @@ $(HANDOFF_DIR)/psf_top.lef: $(TOP_DIR)/psf_top.lef
 
 $(HANDOFF_DIR)/psf_top_%.lib: $(TOP_DIR)/psf_top_%.lib
 	@mkdir -p $(@D)
-	{ echo "/* generated-by: flow/abstract.tcl (make handoff) from $(TOP_DIR)/final.odb and $(TOP_ABSTRACT_SDC), corner $* */"; \
+	{ echo "/* generated-by: flow/abstract.tcl (make handoff) from $(TOP_DIR)/final.odb, $(TOP_DIR)/final_$*.spef and $(TOP_ABSTRACT_SDC), corner $* */"; \
 	  echo "/* Early (min) arcs are the timing groups that carry an sdf_cond. */"; \
 	  sed -e '1{/generated-by: laypnr/d}' -e '/Early times stand in the groups with an sdf_cond/d' $<; } > $@
 
@@ -52,8 +52,8 @@ $(HANDOFF_DIR)/%.v: $(BUILD)/%/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The kit's extraction rules hold one model, so each level has one SPEF,
-# which serves the slow and the fast corner alike.
+# The kit's extraction rules hold one model, so each level hands off its
+# nominal SPEF, which serves the slow and the fast corner alike.
 $(HANDOFF_DIR)/%.spef: $(BUILD)/%/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -101,20 +101,23 @@ $(HANDOFF_MAPS) &: scripts/handoff_maps.py $(TOP_DIR)/final.def $(PART_DIR)/fina
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --spares $(HANDOFF_DIR)/psf_top_spares.csv --pins $(HANDOFF_DIR)/psf_top_pins.csv
 
 # Timing at each level's ports in the routed layout, the top flat with both
-# levels' parasitics, one corner a session
+# levels' parasitics, one corner a session. The parasitics are the corner's,
+# as in the views.
 VIEWS_DIR := $(BUILD)/views
 PORT_TIMING_VARS := PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) RESULTS_DIR=$(VIEWS_DIR) \
-  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v PART_SPEF=$(PART_DIR)/final.spef TOP_SPEF=$(TOP_DIR)/final.spef
+  PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v
 
-$(VIEWS_DIR)/psf_top_%.txt: flow/port_timing.tcl $(TOP_ABSTRACT_SDC) $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.spef
+$(VIEWS_DIR)/psf_top_%.txt: flow/port_timing.tcl $(TOP_ABSTRACT_SDC) $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final_%.spef $(TOP_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	env DESIGN_NAME=psf_top CORNER=$* SDC_FILE=$(TOP_ABSTRACT_SDC) PORT_REPORT=$@.part $(PORT_TIMING_VARS) \
+	  PART_SPEF=$(PART_DIR)/final_$*.spef TOP_SPEF=$(TOP_DIR)/final_$*.spef \
 	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(VIEWS_DIR)/psf_top_$*.log flow/port_timing.tcl
 	mv $@.part $@
 
-$(VIEWS_DIR)/psf_part_%.txt: flow/port_timing.tcl $(PART_DIR)/abstract/psf_part_func.sdc $(PART_DIR)/final.v $(PART_DIR)/final.spef
+$(VIEWS_DIR)/psf_part_%.txt: flow/port_timing.tcl $(PART_DIR)/abstract/psf_part_func.sdc $(PART_DIR)/final.v $(PART_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	env DESIGN_NAME=psf_part CORNER=$* SDC_FILE=$(PART_DIR)/abstract/psf_part_func.sdc PORT_REPORT=$@.part $(PORT_TIMING_VARS) \
+	  PART_SPEF=$(PART_DIR)/final_$*.spef \
 	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(VIEWS_DIR)/psf_part_$*.log flow/port_timing.tcl
 	mv $@.part $@
 

@@ -61,8 +61,8 @@ $(PART_DIR)/abstract/psf_part_func.sdc: $(PART_CONSTRAINTS)
 $(PART_DIR)/psf_part.lef: flow/abstract.tcl $(PART_DIR)/final.odb $(PART_DIR)/abstract/psf_part_func.sdc
 	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lef,abstract_lef)
 
-$(PART_DIR)/psf_part_%.lib: flow/abstract.tcl $(PART_DIR)/final.odb $(PART_DIR)/abstract/psf_part_func.sdc
-	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lib CORNER=$*,abstract_$*)
+$(PART_DIR)/psf_part_%.lib: flow/abstract.tcl $(PART_DIR)/final.odb $(PART_DIR)/final_%.spef $(PART_DIR)/abstract/psf_part_func.sdc
+	$(call run_stage,psf_part,flow/abstract.tcl,$(PART_DIR),$(PART_NETLIST),$(PART_DIR)/abstract/psf_part_func.sdc,ABSTRACT_VIEW=lib CORNER=$* SPEF_FILE=$(PART_DIR)/final_$*.spef,abstract_$*)
 
 # top
 TOP_VARS = ADDITIONAL_LEFS=$(PART_DIR)/psf_part.lef PART_LATENCY=$(PART_DIR)/psf_part_slow_latency.txt \
@@ -160,21 +160,33 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sp
 $(TOP_DIR)/final.gds: flow/stream_gds.py flow/active_fill.py $(TOP_DIR)/final.def $(PART_DIR)/psf_part.gds $(PART_DIR)/psf_part.lef
 	$(call stream_gds,psf_top,$(PART_DIR)/psf_part.lef,$(PART_DIR)/psf_part.gds,psf_part)
 
+# Each level's parasitics at each corner. The kit's extraction rules are
+# nominal only, so the corners scale the nominal capacitance.
+CORNER_SPEFS := $(foreach corner,$(PART_CORNERS),$(PART_DIR)/final_$(corner).spef $(TOP_DIR)/final_$(corner).spef)
+.SECONDARY: $(CORNER_SPEFS)
+
+$(PART_DIR)/final_%.spef: $(PART_DIR)/final.spef flow/corner_spef.py
+	python3 flow/corner_spef.py $* $< $@.part
+	mv $@.part $@
+
+$(TOP_DIR)/final_%.spef: $(TOP_DIR)/final.spef flow/corner_spef.py
+	python3 flow/corner_spef.py $* $< $@.part
+	mv $@.part $@
+
 # Flat timing of the whole top, one corner a session, with each level's own
-# parasitics, and the clk budgets over every sink
+# parasitics at that corner, and the clk budgets over every sink
 FLAT_DIR := $(BUILD)/flat
 FLAT_CORNERS := slow fast
-FLAT_INPUTS := flow/flat_timing.tcl $(PART_DIR)/final.v $(TOP_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.spef \
-  $(wildcard constraints/psf_top*.sdc)
+FLAT_INPUTS := flow/flat_timing.tcl $(PART_DIR)/final.v $(TOP_DIR)/final.v $(wildcard constraints/psf_top*.sdc)
 
 .PHONY: flat-timing
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner).txt)
 	python3 scripts/check_clock.py --reports $(FLAT_DIR)
 
-$(FLAT_DIR)/%.txt: $(FLAT_INPUTS)
+$(FLAT_DIR)/%.txt: $(FLAT_INPUTS) $(PART_DIR)/final_%.spef $(TOP_DIR)/final_%.spef
 	@mkdir -p $(@D)
 	env DESIGN_NAME=psf_top RESULTS_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) CORNER=$* \
 	  MODES="func shift bist" PART_NETLIST=$(PART_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
-	  PART_SPEF=$(PART_DIR)/final.spef TOP_SPEF=$(TOP_DIR)/final.spef FLAT_REPORT=$@.part \
+	  PART_SPEF=$(PART_DIR)/final_$*.spef TOP_SPEF=$(TOP_DIR)/final_$*.spef FLAT_REPORT=$@.part \
 	  $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(FLAT_DIR)/$*.log flow/flat_timing.tcl
 	mv $@.part $@
