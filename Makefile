@@ -42,6 +42,13 @@ $(BENCH_DIR)/Vpsf_tb: $(call rtl_files,psf_top) $(BENCH_FILES) $(SRAM_MODELS) si
 	  $(SRAM_MODELS) sim/sg13g2_slgcp_1.v $(call rtl_files,psf_top) $(BENCH_FILES) > $(BENCH_DIR).build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR).build.log; exit 1; }
 
+# The twelve runs of design.json, and the further runs of the same testbench that the top's
+# sign-off configuration lists as extra benches
+BENCH_RUNS := import json, tomllib; \
+  runs = json.load(open("designs/psf_top.json"))["bench"]["plusargs"]; \
+  runs += [args for bench in tomllib.load(open("signoff/psf_top.toml", "rb")).get("extra_bench", []) for args in bench["plusargs"]]; \
+  print(*runs, sep="\n")
+
 bench: $(BENCH_DIR)/Vpsf_tb
 	status=0; \
 	while read -r args; do \
@@ -50,7 +57,7 @@ bench: $(BENCH_DIR)/Vpsf_tb
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
 	  printf '%-50s %s\n' "$$name" "$$last"; \
 	  [[ $$last == "BENCH PASS" ]] || status=1; \
-	done < <(python3 -c 'import json; print(*json.load(open("designs/psf_top.json"))["bench"]["plusargs"], sep="\n")'); \
+	done < <(python3 -c '$(BENCH_RUNS)'); \
 	exit $$status
 
 # CI: sources, bench, mutants and coverage at both levels, then the layout of both levels through

@@ -6,7 +6,7 @@ GLS_PART ?= build/psf_part/final.v
 GLS_TOP ?= build/psf_top/final.v
 GLS_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 GLS_SEED ?= 1
-GLS_TESTS ?= mbist mbist_fault tap
+GLS_TESTS ?= mbist mbist_fault tap ring_release bist_reset bist_access
 GLS_PLUSARGS ?=
 GLS_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/psf_top.json"))["clocks"][0]["period_ns"])')
 
@@ -71,9 +71,12 @@ scan-sim: $(GLS_DIR)/psf_part.chains $(GLS_DIR)/psf_top.chains $(GLS_DIR)/scan_p
 	exit $$status
 
 # the bench's plusargs entries for the tests named in GLS_TESTS
-GLS_SELECT := import json, sys; print(*[a for a in json.load(open("designs/psf_top.json"))["bench"]["plusargs"] if a.split()[0][6:] in sys.argv[1:]], sep="\n")
+GLS_SELECT := import json, sys, tomllib; \
+  runs = json.load(open("designs/psf_top.json"))["bench"]["plusargs"]; \
+  runs += [args for bench in tomllib.load(open("signoff/psf_top.toml", "rb")).get("extra_bench", []) for args in bench["plusargs"]]; \
+  print(*[args for args in runs if args.split()[0][6:] in sys.argv[1:]], sep="\n")
 
-# self-test and TAP runs of the testbench on the routed top with its four partitions
+# self-test, TAP and reset runs of the testbench on the routed top with its four partitions
 gls: $(GLS_DIR)/bench/Vpsf_tb
 	status=0; \
 	runs=0; \

@@ -30,3 +30,10 @@ built = "build/handoff/psf_top_*.lib"
 [[rebuilt]]
 committed = "views/psf_top_*.csv"
 built = "build/handoff/psf_top_*.csv"
+
+# Runs of the same testbench beyond the twelve of design.json: the ring after its reset release,
+# rst_n in mid-March, and memory frames while MBIST runs
+[[extra_bench]]
+top = "psf_tb"
+files = ["tb/psf_tb.sv"]
+plusargs = ["+test=ring_release", "+test=bist_reset", "+test=bist_access"]

@@ -210,6 +210,13 @@ module psf_tb;
   int       ring_refusals;
   logic [63:0] shadow [5][64];
 
+  // ring_out around a ring_rst_n release
+  bit          release_capture;
+  logic [7:0]  release_bytes [$];
+  longint      release_edges [$];
+  logic [7:0]  release_wanted [$];
+  longint      release_wanted_edges [$];
+
   // timed ring accesses against unresolved results
   realtime clk_rise;
   longint  result_latency;
@@ -2579,6 +2586,418 @@ module psf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // ring_rst_n release
+
+  always @(negedge ring_clk)
+    if (release_capture && ring_out_valid === 1'b1) begin
+      release_bytes.push_back(ring_out);
+      release_edges.push_back(ring_cycle);
+    end
+
+  function automatic frame_t make_frame(logic [2:0] node, logic [2:0] op, logic [15:0] address,
+                                        logic [63:0] data);
+    frame_t frame;
+    frame.tag = -1;
+    frame.header = {node, op, 2'b00};
+    frame.address = address;
+    frame.data = data;
+    frame.sent = 0;
+    return frame;
+  endfunction
+
+  function automatic string from_r1(longint offset);
+    if (offset < 0)
+      return $sformatf("r1 - %0d", -offset);
+    return $sformatf("r1 + %0d", offset);
+  endfunction
+
+  // runs of bytes at ring_out, each by the edge on which it left
+  function automatic string release_trace(logic [7:0] bytes [$], longint edges [$], longint r1);
+    string text;
+    int i;
+    text = "";
+    i = 0;
+    while (i < bytes.size()) begin
+      string run;
+      int j;
+      run = "";
+      j = i;
+      while (j < bytes.size() && edges[j] == edges[i] + (j - i)) begin
+        run = {run, $sformatf(" %h", bytes[j])};
+        j++;
+      end
+      if (text != "")
+        text = {text, ", "};
+      if (j - i == 1)
+        text = {text, $sformatf("1 byte from edge %s:%s", from_r1(edges[i] - r1), run)};
+      else
+        text = {text, $sformatf("%0d bytes from edge %s:%s", j - i, from_r1(edges[i] - r1), run)};
+      i = j;
+    end
+    if (text == "")
+      text = "nothing";
+    return text;
+  endfunction
+
+  // A ring_rst_n pulse of RESET_NS released `phase` ns after a ring_clk edge, and frames sent back
+  // to back, the first with its header sampled by node 0 at r1 + offset, r1 being the first edge
+  // after the release. Outcome 0 wants the frame lost, 1 back unchanged and 2 back with REFUSED.
+  // ring_out must carry exactly those frames, each five cycles after it went in.
+  task automatic release_case(string what, real phase, int offset, frame_t frames [$],
+                              int outcomes [$]);
+    longint assert_edge;
+    longint r1;
+    longint first;
+    bit same;
+    ring_settle();
+    ring_tolerant = 1'b1;
+    release_bytes.delete();
+    release_edges.delete();
+    release_wanted.delete();
+    release_wanted_edges.delete();
+    release_capture = 1'b1;
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS / 2.0);
+    assert_edge = ring_cycle + 1;
+    r1 = assert_edge + 11;
+    first = r1 + offset;
+    fork
+      begin
+        @(posedge ring_clk);
+        #(phase);
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        ring_rst_n = 1'b1;
+        if (ring_cycle != r1 - 1)
+          fail($sformatf("%s: ring_rst_n released after edge %0d, not %0d", what, ring_cycle, r1 - 1));
+      end
+      begin
+        while (ring_cycle < first - 1) begin
+          @(posedge ring_clk);
+          #(RING_DRIVE_NS / 2.0);
+        end
+        if (ring_cycle != first - 1 || tx_position >= 0 || ring_tx.size() > 0)
+          fail($sformatf("%s: frames not placed at %s", what, from_r1(offset)));
+        foreach (frames[i])
+          void'(ring_raw(frames[i].header[7:5], frames[i].header[4:2], frames[i].address,
+                         frames[i].data));
+      end
+    join
+
+    foreach (frames[i])
+      if (outcomes[i] != 0) begin
+        frame_t back;
+        back = frames[i];
+        if (outcomes[i] == 2)
+          back.header[1] = 1'b1;
+        for (int b = 0; b < 11; b++) begin
+          release_wanted.push_back(frame_byte(back, b));
+          release_wanted_edges.push_back(first + 12 * i + 4 + b);
+        end
+      end
+    while (ring_cycle < first + 12 * frames.size() + 8)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    release_capture = 1'b0;
+
+    same = release_bytes.size() == release_wanted.size();
+    foreach (release_bytes[i])
+      if (same && (release_bytes[i] !== release_wanted[i] || release_edges[i] != release_wanted_edges[i]))
+        same = 1'b0;
+    if (!same)
+      fail($sformatf("%s: ring_out carried %s, expected %s", what,
+                     release_trace(release_bytes, release_edges, r1),
+                     release_trace(release_wanted, release_wanted_edges, r1)));
+    ring_tolerant = 1'b0;
+    ring_back.delete();
+    ring_lost.delete();
+  endtask
+
+  task automatic release_collect(string what, logic [2:0] node, bit done, logic [63:0] data);
+    frame_t back;
+    bit lost;
+    int tag;
+    ring_settle();
+    tag = ring_raw(node, OP_COLLECT, 16'h0, 64'h0);
+    ring_raw_wait(tag, back, lost);
+    if (lost)
+      fail($sformatf("%s: COLLECT at node %0d lost", what, node));
+    else if (back.header[0] !== done || (done && back.data !== data)) begin
+      string wanted;
+      wanted = $sformatf("DONE %b", done);
+      if (done)
+        wanted = $sformatf("%s data %h", wanted, data);
+      fail($sformatf("%s: COLLECT at node %0d gives DONE %b data %h, expected %s", what, node,
+                     back.header[0], back.data, wanted));
+    end
+  endtask
+
+  task automatic release_one(string what, real phase, int offset, frame_t frame, int outcome);
+    frame_t frames [$];
+    int outcomes [$];
+    frames.push_back(frame);
+    outcomes.push_back(outcome);
+    release_case(what, phase, offset, frames, outcomes);
+  endtask
+
+  // Node 0 samples bytes from r1 + 2, as does every node, and a header counts from r1 + 3, after a
+  // cycle with valid low. Node 0's core_ready synchronizer shows 1 from r1 + 4, while a
+  // partition's node sees a header a cycle after node 0 and takes the one at r1 + 3.
+  task automatic test_ring_release();
+    real phases [4] = '{3.0, 14.0, 26.0, 37.0};
+    int cut_offsets [3] = '{0, 1, -8};
+    frame_t cut;
+    frame_t marker;
+    frame_t read_top;
+    frame_t read_part;
+    logic [63:0] thresh;
+    logic [63:0] value;
+    cut = make_frame(5, OP_NOP, 16'h1211, 64'h1A19_1817_1615_1413);
+    marker = make_frame(5, OP_NOP, 16'h2221, 64'h2A29_2827_2625_2423);
+    read_top = make_frame(0, OP_REG_READ, 16'h0, 64'h0);
+    read_part = make_frame(1, OP_REG_READ, REG_THRESH + 16'd3, 64'h0);
+    thresh = {32'h0, $urandom};
+    reg_write(1, REG_THRESH + 16'd3, thresh);
+
+    foreach (phases[p]) begin
+      string at;
+      at = $sformatf("release %0.1f ns after a ring_clk edge", phases[p]);
+
+      // a NOP cut by the release, then one that follows a cycle with valid low
+      foreach (cut_offsets[i]) begin
+        frame_t frames [$];
+        int outcomes [$];
+        frames.push_back(cut);
+        frames.push_back(marker);
+        outcomes.push_back(0);
+        outcomes.push_back(1);
+        release_case($sformatf("%s, NOP with its header at %s", at, from_r1(cut_offsets[i])),
+                     phases[p], cut_offsets[i], frames, outcomes);
+      end
+
+      // a header at r1 + 2 after valid low through the reset
+      release_one($sformatf("%s, REG_READ of node 0 at r1 + 2", at), phases[p], 2, read_top, 0);
+      release_collect($sformatf("%s, after a REG_READ at r1 + 2", at), 0, 1'b0, 64'h0);
+      release_one($sformatf("%s, REG_READ of node 1 at r1 + 2", at), phases[p], 2, read_part, 0);
+      release_collect($sformatf("%s, after a REG_READ at r1 + 2", at), 1, 1'b0, 64'h0);
+
+      // the first header that counts
+      release_one($sformatf("%s, REG_READ of node 0 at r1 + 3", at), phases[p], 3, read_top, 2);
+      release_collect($sformatf("%s, after a refused REG_READ at r1 + 3", at), 0, 1'b0, 64'h0);
+      release_one($sformatf("%s, REG_READ of node 1 at r1 + 3", at), phases[p], 3, read_part, 1);
+      release_collect($sformatf("%s, after a REG_READ at r1 + 3", at), 1, 1'b1, thresh);
+      release_one($sformatf("%s, REG_READ of node 0 at r1 + 4", at), phases[p], 4, read_top, 1);
+      release_collect($sformatf("%s, after a REG_READ at r1 + 4", at), 0, 1'b1, TOP_ID);
+    end
+
+    // normal traffic
+    reg_read(0, 16'h0, value);
+    if (value !== TOP_ID)
+      fail($sformatf("top ID reads %h after the releases", value));
+    reg_read(0, REG_RESULT_LEVEL, value);
+    if (value !== 64'h0)
+      fail($sformatf("RESULT_LEVEL reads %h after the releases", value));
+    check_registers(1, 4, USED_REGISTERS);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // MBIST with rst_n and ring traffic
+
+  // rst_n for exactly RESET_NS while the March runs, RUN staying 1. The March must start again
+  // from its beginning, pass, and leave the block working after RUN = 0. The reset comes within
+  // the first 5000 clk cycles, because the walk tables' March ends after about 5130 and the
+  // reset must find all 17 macros in mid-March.
+  task automatic test_bist_reset();
+    logic [STATUS_BITS-1:0] status;
+    logic [3:0] captured;
+    logic [63:0] value;
+    int delay;
+    int ready_cycles;
+    longint released;
+    load_set("clean");
+    only_pad = 3;
+    delay = $urandom_range(5000, 500);
+    mbist_start();
+    clk_cycles(delay - 10);
+
+    // reset in mid-March
+    // With RUN still 1, in_ready is high for two cycles after the release until bist_run is
+    // back, so the quiet check waits and the digitizers stay idle.
+    quiet_expected = 1'b0;
+    clk_slot();
+    rst_n = 1'b0;
+    core_reset_checked = 1'b1;
+    shadow_reset();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    released = clk_cycle;
+    @(negedge clk);
+    core_reset_checked = 1'b0;
+    ready_cycles = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (dig_ready !== 4'b0000)
+        ready_cycles++;
+      @(negedge clk);
+    end
+    quiet_expected = 1'b1;
+    $display("%t  rst_n %0d clk cycles after RUN = 1, dig_ready high in %0d cycles after it", $realtime,
+             delay, ready_cycles);
+
+    // a whole March after the release
+    tap_ir(IR_MBIST_STATUS, captured);
+    while (clk_cycle < released + 10000)
+      @(posedge clk);
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST_STATUS %b 10000 clk cycles after rst_n, before a whole March can end", status));
+    mbist_wait_done(status);
+    if (status !== 18'h1)
+      fail($sformatf("MBIST_STATUS %b after the March restarted by rst_n, expected done alone", status));
+    mbist_stop();
+
+    // normal operation
+    wait_digitizers(1000);
+    load_config(1'b1);
+    queue_stream(4);
+    wait_drained(drain_limit(4));
+    check_registers(1, 4, USED_REGISTERS);
+    reg_read(0, REG_RESULT_LEVEL, value);
+    if (value !== 64'h0)
+      fail($sformatf("RESULT_LEVEL %0d after MBIST", value));
+  endtask
+
+  // a word as a complete March leaves it, the checkerboard background
+  function automatic logic [63:0] march_background(logic [15:0] address);
+    logic [63:0] word;
+    word = address[0] ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h5555_5555_5555_5555;
+    return address[11:10] == 2'd2 ? {32'h0, word[31:0]} : word;
+  endfunction
+
+  // Memory frames while MBIST runs. A node may refuse one while it holds a request, and an
+  // accepted one waits for the end of MBIST, its COLLECT giving DONE = 0 until then. Every accepted
+  // write must be made and every accepted read must return its word as the March left it.
+  // Register frames keep working meanwhile.
+  task automatic test_bist_access();
+    logic [2:0]  nodes [5] = '{1, 1, 2, 4, 3};
+    logic [2:0]  ops [5] = '{OP_MEM_WRITE, OP_MEM_READ, OP_MEM_READ, OP_MEM_WRITE, OP_MEM_READ};
+    logic [15:0] addresses [5] = '{MEM_TPL_A | 16'h0A5, MEM_TPL_A | 16'h0A6, MEM_TPL_B | 16'h133,
+                                   MEM_WALK | 16'h05C, MEM_TPL_A | 16'h0A2};
+    logic [63:0] data [5];
+    bit          accepted [5];
+    int          tags [5];
+    logic [STATUS_BITS-1:0] status;
+    logic [63:0] thresh;
+    logic [63:0] value;
+    frame_t      back;
+    bit          lost;
+    int          reading;
+    int          collecting [$];
+    data = '{{$urandom, $urandom}, 64'h0, 64'h0, {32'h0, $urandom}, 64'h0};
+    thresh = {32'h0, $urandom};
+    reg_write(3, REG_THRESH + 16'd3, thresh);
+    mbist_start();
+    clk_cycles(200);
+
+    // first frame to each node during the March, and a register read
+    ring_settle();
+    foreach (tags[i])
+      if (i != 1 && i != 4)
+        tags[i] = ring_raw(nodes[i], ops[i], addresses[i], data[i]);
+    reading = ring_raw(3, OP_REG_READ, REG_THRESH + 16'd3, 64'h0);
+    foreach (tags[i])
+      if (i != 1 && i != 4) begin
+        ring_raw_wait(tags[i], back, lost);
+        accepted[i] = !lost && !back.header[1];
+      end
+    ring_raw_wait(reading, back, lost);
+    if (lost || back.header[1])
+      fail("REG_READ of node 3 refused while MBIST runs");
+
+    // a second frame to node 1, and collects while the March runs
+    ring_settle();
+    tags[1] = ring_raw(nodes[1], ops[1], addresses[1], data[1]);
+    collecting.delete();
+    if (accepted[2])
+      collecting.push_back(ring_raw(nodes[2], OP_COLLECT, 16'h0, 64'h0));
+    reading = ring_raw(3, OP_COLLECT, 16'h0, 64'h0);
+    ring_raw_wait(tags[1], back, lost);
+    accepted[1] = !lost && !back.header[1];
+    foreach (collecting[i]) begin
+      ring_raw_wait(collecting[i], back, lost);
+      if (lost || back.header[0] !== 1'b0)
+        fail($sformatf("node %0d: MEM_READ of %h accepted during MBIST collected with DONE %b data %h while the March runs",
+                       nodes[2], addresses[2], back.header[0], back.data));
+    end
+    ring_raw_wait(reading, back, lost);
+    if (lost || back.header[0] !== 1'b1 || back.data !== thresh)
+      fail($sformatf("node 3: REG_READ of THRESH[3] during MBIST collected with DONE %b data %h, THRESH[3] is %h",
+                     back.header[0], back.data, thresh));
+    if (accepted[1]) begin
+      ring_settle();
+      reading = ring_raw(nodes[1], OP_COLLECT, 16'h0, 64'h0);
+      ring_raw_wait(reading, back, lost);
+      if (lost || back.header[0] !== 1'b0)
+        fail($sformatf("node %0d: MEM_READ of %h accepted during MBIST collected with DONE %b data %h while the March runs",
+                       nodes[1], addresses[1], back.header[0], back.data));
+    end
+
+    // a read after the March, RUN still 1
+    mbist_wait_done(status);
+    if (status !== 18'h1)
+      fail($sformatf("MBIST_STATUS %b with ring accesses during the March, expected done alone", status));
+    ring_settle();
+    tags[4] = ring_raw(nodes[4], ops[4], addresses[4], data[4]);
+    ring_raw_wait(tags[4], back, lost);
+    accepted[4] = !lost && !back.header[1];
+    if (accepted[4]) begin
+      ring_settle();
+      reading = ring_raw(nodes[4], OP_COLLECT, 16'h0, 64'h0);
+      ring_raw_wait(reading, back, lost);
+      if (lost || back.header[0] !== 1'b0)
+        fail($sformatf("node %0d: MEM_READ of %h accepted after done collected with DONE %b data %h while RUN = 1",
+                       nodes[4], addresses[4], back.header[0], back.data));
+    end
+    foreach (accepted[i]) begin
+      string outcome;
+      outcome = "refused";
+      if (accepted[i])
+        outcome = "accepted";
+      $display("%t  node %0d op %0d address %h during MBIST: %s", $realtime, nodes[i], ops[i],
+               addresses[i], outcome);
+    end
+    mbist_stop();
+
+    // every accepted read, then the words written
+    foreach (accepted[i])
+      if (accepted[i] && ops[i] == OP_MEM_READ) begin
+        bit done;
+        done = 1'b0;
+        for (int attempt = 0; attempt < 8 && !done; attempt++) begin
+          ring_settle();
+          reading = ring_raw(nodes[i], OP_COLLECT, 16'h0, 64'h0);
+          ring_raw_wait(reading, back, lost);
+          done = !lost && back.header[0] === 1'b1;
+        end
+        if (!done)
+          fail($sformatf("node %0d: MEM_READ of %h accepted during MBIST, no DONE in 8 collects after RUN = 0",
+                         nodes[i], addresses[i]));
+        else if (back.data !== march_background(addresses[i]))
+          fail($sformatf("node %0d: MEM_READ of %h accepted during MBIST returns %h, the word holds %h",
+                         nodes[i], addresses[i], back.data, march_background(addresses[i])));
+      end
+    foreach (accepted[i])
+      if (ops[i] == OP_MEM_WRITE) begin
+        mem_read(nodes[i], addresses[i], value);
+        if (accepted[i] && value !== data[i])
+          fail($sformatf("node %0d: word %h reads %h after MBIST, written %h by a frame accepted during it",
+                         nodes[i], addresses[i], value, data[i]));
+        else if (!accepted[i] && value !== march_background(addresses[i]))
+          fail($sformatf("node %0d: word %h reads %h after MBIST, refused write of %h, March left %h",
+                         nodes[i], addresses[i], value, data[i], march_background(addresses[i])));
+      end
+  endtask
+
+  //--------------------------------------------------------------------------
   // watchdog and end of run
 
   function automatic void end_run();
@@ -2592,7 +3011,8 @@ module psf_tb;
     $display("%t  %0d results checked, %0d ring refusals", $realtime, results_checked,
              ring_refusals);
     if (errors == 0 && test_name != "" && (results_checked > 0 || test_name == "tap" ||
-        test_name == "ring" || test_name == "mbist_fault")) begin
+        test_name == "ring" || test_name == "mbist_fault" || test_name == "ring_release" ||
+        test_name == "bist_reset" || test_name == "bist_access")) begin
       $display("BENCH PASS");
     end else begin
       if (errors == 0)
@@ -2646,6 +3066,7 @@ module psf_tb;
     ring_next_id = 0;
     ring_refusals = 0;
     ring_tolerant = 1'b0;
+    release_capture = 1'b0;
     tx_position = -1;
     rx_active = 1'b0;
     rx_length = 0;
@@ -2681,6 +3102,9 @@ module psf_tb;
       "reset": limit_us = 2000.0;
       "mbist": limit_us = 1500.0;
       "mixed": limit_us = 1100.0;
+      "ring_release": limit_us = 400.0;
+      "bist_reset": limit_us = 800.0;
+      "bist_access": limit_us = 400.0;
       default: limit_us = 800.0;
     endcase
 
@@ -2727,6 +3151,9 @@ module psf_tb;
       "mixed": test_mixed();
       "backup": test_backup();
       "unresolved": test_unresolved();
+      "ring_release": test_ring_release();
+      "bist_reset": test_bist_reset();
+      "bist_access": test_bist_access();
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     end_run();
