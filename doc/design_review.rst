@@ -260,10 +260,12 @@ gives it.
        mid-March would leave it high and the next run could open the port with ``A_BIST_MEN``
        high.
      - note
-     - No change: ``bist_en`` and ``bist_men`` are sequencer registers with the asynchronous
-       reset, on the sequencer's gate. The case table now names them.
-     - testbench's MBIST runs with reset in mid-test; MBIST gate-level run on the final
-       netlist
+     - ``bist_men`` is a sequencer register with the asynchronous reset, on the sequencer's
+       gate, so ``rst_n`` drops it at once. ``bist_en`` is reset at the next clk edge, after the
+       macro has sampled both enables low, and the sequencer's gate stays open while it is high.
+       The case table names both.
+     - testbench run ``bist_reset`` (``rst_n`` in mid-March with RUN held, on the RTL and the
+       final netlist); MBIST gate-level run on the final netlist
    * - E5
      - Registers at a macro's pins behind a gate can't share the macro's leaf, so the clock
        lead of 0.2 to 0.4 ns that the read path needs rests on two branches.

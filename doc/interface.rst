@@ -285,7 +285,8 @@ and waits the same 32 cycles from a read to its COLLECT. A frame sent earlier is
 node's request is still pending, and is never lost. Frames for other nodes may follow back to
 back, one idle cycle apart. A write takes at most about 28 ``ring_clk`` cycles from its header to
 the idle handshake, even when the configuration access waits a whole pass for a spare macro cycle
-at L = 4, so 32 cycles always find the node idle.
+at L = 4, so 32 cycles always find the node idle, except while MBIST runs. A memory access then
+waits for the end of MBIST (see section Requests that meet).
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,12 +446,19 @@ frame to a node with a pending request        refused (REFUSED = 1), held regist
 (which a frame sent within 32 cycles of the
 last can find)
 frame to a node whose core is in reset        refused (REFUSED = 1), held registers unchanged
+memory access while MBIST runs                accepted as usual. The access waits until ``bist_run`` is
+                                              low and every engine is idle, and is then made. Until
+                                              then the node's request stays pending, so it refuses
+                                              further access frames and a COLLECT passes with
+                                              DONE = 0. Register frames to an idle node are made as
+                                              usual.
 COLLECT before the read has completed         passes with DONE = 0, the host repeats it
 read accepted while older read data is        the older data is lost
 uncollected
-frame or handshake cut by ``ring_rst_n``      the frame is lost and does not return on ``ring_out``. A
-                                              write whose request was already raised is made once or
-                                              not at all.
+frame or handshake cut by ``ring_rst_n``      the frame is lost. Only the bytes that had already left
+                                              on ``ring_out`` before the reset are seen, and nothing of
+                                              the frame returns after it. A write whose request was
+                                              already raised is made once or not at all.
 CLEAR_UNRESOLVED and a result with            the set wins and UNRESOLVED ends 1, so no unresolved
 flags[1] = 1 on the same ``clk`` edge         result goes unreported. A result sent one edge earlier is
 (revision B only)                             cleared by the write.

@@ -89,8 +89,8 @@ rst_n        window queues, loaders, fit engines, walk units,  ring nodes (they 
              memories keep their contents.
 ring_rst_n   ring nodes: byte counters, pass-through stage,    window traffic, fits, results,
              request flags, read-data-valid flags. Frames in   configuration registers, MBIST,
-             flight are lost and do not return on              TAP
-             ``ring_out``.
+             flight are lost, and no byte of them returns on   TAP
+             ``ring_out`` after the reset.
 trst_n       TAP: Test-Logic-Reset, IR = IDCODE, RUN = 0.      all functional traffic. If
                                                                MBIST was running it is
                                                                aborted (section Memory BIST).
@@ -134,7 +134,8 @@ Resets in the middle of a crossing
 
 The ring handshake runs as follows. The ring side raises its request after the last byte of an
 accepted frame. The request is synchronized into ``clk``, where the core makes the access (a
-memory access waits for a spare cycle of its macro) and raises its acknowledge with any read
+memory access waits for a spare cycle of its macro, and for the end of MBIST) and raises its
+acknowledge with any read
 data in a clk-domain holding register. The acknowledge is synchronized into ``ring_clk``, where
 the ring side copies the read data, sets read-data-valid for a read and lowers its request. The
 core then lowers its acknowledge, and the ring side returns to idle once it sees the
@@ -167,8 +168,10 @@ high                             acknowledge (normal completion) or   holding re
 RUN set mid-window               RUN = 1 crosses into ``clk`` as      quiet state, the beat count is kept,
                                  ``bist_run``                         the rest of the cut window is
                                                                       discarded after MBIST
-rst_n during MBIST               TAP unchanged, RUN stays as          engines stop at once, macro
-                                 written                              contents are pattern data. If RUN
+rst_n during MBIST               TAP unchanged, RUN stays as          engines stop at once, and each
+                                 written                              macro's ``A_BIST_EN`` falls at the
+                                                                      next clk edge. Macro
+                                                                      contents are pattern data. If RUN
                                                                       is still 1 the March restarts from
                                                                       the beginning after the reset.
                                                                       With RUN still 1, ``in_ready`` is
@@ -177,12 +180,24 @@ rst_n during MBIST               TAP unchanged, RUN stays as          engines st
                                                                       discarded.
 trst_n during MBIST              TAP in Test-Logic-Reset, RUN = 0     ``bist_run`` falls, engines abort in
                                                                       the order of section Memory BIST
-reset release                    a node takes the first header that   ``in_ready`` can rise at the second
-                                 follows a cycle with valid low, no   clk edge after ``rst_n`` rises, and a
-                                 earlier than the second ring_clk     ring frame to the partition is
-                                 edge after release. A frame cut by   accepted once ``core_ready`` has
-                                 the release is neither taken nor     crossed into ``ring_clk``.
-                                 forwarded.
+reset release                    a node forwards nothing until it     ``in_ready`` can rise at the second
+                                 has seen a cycle with valid low. A   clk edge after ``rst_n`` rises, and a
+                                 header on its ``ring_in`` from the   ring frame to the partition is
+                                 fourth ring_clk edge after the       accepted once ``core_ready`` has
+                                 release on, after a cycle with       crossed into ``ring_clk``.
+                                 valid low, is taken or refused and
+                                 forwarded whole. A frame whose
+                                 header comes earlier, or that the
+                                 release cuts, is lost whole. An
+                                 access frame whose header reaches
+                                 the node at the fourth edge is
+                                 refused (``core_ready`` has not
+                                 crossed yet), and one from the
+                                 fifth edge on is taken as usual.
+                                 Seen from the top's ``ring_in``,
+                                 node 0 refuses an access frame at
+                                 the fourth edge and the partitions
+                                 take it.
 ===============================  ===================================  ===================================
 
 The fail bits clear at once when ``run`` falls or ``rst_n`` is asserted, but the synchronized
@@ -399,6 +414,9 @@ side, on an abort too.
   ``bist_run`` is high or any engine is active, so MBIST starts only once they are low.
 * At the end, or on an abort (``run`` low), ``bist_men`` falls, ``bist_en`` falls a cycle later
   and ``active`` a cycle after that.
+* ``rst_n`` stops an engine at once. ``bist_men`` and each macro's ``A_MEN`` and ``A_BIST_MEN``
+  fall with the reset, and ``bist_en`` falls at the next clk edge, at which the macro samples both
+  enables low. ``clk`` therefore keeps running while ``rst_n`` is asserted.
 * ``done`` rises after the last read's compare is final. ``fail`` is final when ``done`` rises
   and stays until ``run`` falls. Both clear when ``run`` falls.
 * A partition's ``bist_done`` is the registered AND of its four ``done``, so it rises a cycle
@@ -413,7 +431,9 @@ and its result dropped, and the window queue, loader and output FIFO are emptied
 ``out_valid`` low. In the top the merger's edge registers, the holding register, the ``u_rbuf``
 FIFO and the prefetch FIFO are emptied and ``res_valid`` is low. Nothing from before MBIST is
 delivered after it. The March overwrites every macro, so the templates and walk tables must be
-reloaded afterwards. The configuration registers keep their values.
+reloaded afterwards. The configuration registers keep their values. A memory frame that the
+ring accepts meanwhile waits until ``bist_run`` is low and every engine is idle, and is then
+made. Register frames are made as usual.
 
 The digitizer beat counter is reset only by ``rst_n`` and is kept through MBIST. If MBIST cut a
 window (for example after the header and one sample beat), the remaining sample beats of that
@@ -669,15 +689,14 @@ Partition views and flat timing
 
 The top's sign-off times each partition through its Liberty view, which holds the arcs at the
 partition's ports and nothing of its register-to-register paths, while flat timing reads both
-netlists with their parasitics. The two agree at the ports: ``make views-check`` finds the
-partition's and the top's models within 9 ps of flat timing at every port, at both corners. They
-part on the partition's own paths. The worst path of the whole chip is a recovery check inside a
-partition, from ``u_core_reset.stage2`` through the reset buffer tree to a register of the fit
-engine, with +0.117 ns at the slow corner, flat and in the partition's own sign-off alike. The
-partition's view carries it only as the clock's ``minimum_period`` (7.695 ns, which is 7.8125 -
-0.117), which the top's sign-off checks as a period, not as a path. The top's own worst path is
-therefore the one that its sign-off reports (+0.508 ns in run top-8), and
-the chip's worst slack is the smaller of the two, which flat timing gives.
+netlists with their parasitics. Both take each level's nominal extraction with its capacitance
+scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as each level's sign-off does,
+since the kit's extraction rules hold one model. The two agree at the ports: ``make
+views-check`` holds the partition's and the top's models within 25 ps of flat timing at every
+port, at both corners (the README gives the worst difference). They part on the partition's own
+paths. The partition's view carries those only as the clock's ``minimum_period``, which the
+top's sign-off checks as a period, not as a path, so the chip's worst slack is the smaller of
+the two levels' own worst slacks, which flat timing gives.
 
 Power
 -----
@@ -904,8 +923,10 @@ first cycle after ``rst_n``           every gated register with a reset is reset
                                       a load.
 self-test (``bist_run``)              the engine makes no reads, so neither macro is enabled
                                       by it, and the MBIST engine's gates open from ``run``.
-                                      ``bist_en`` and ``bist_men`` stay in the sequencer with
-                                      its reset, so ``rst_n`` in mid-March drops them.
+                                      ``bist_men`` stays in the sequencer with its reset, so
+                                      ``rst_n`` in mid-March drops it at once. ``bist_en`` is
+                                      reset at the next clk edge, on the sequencer's gate,
+                                      which stays open while ``bist_en`` is high.
 scan shift (``scan_en`` = 1)          every gate is open, the chains shift as before
 scan capture                          the gates follow their functional enables
 a template read for configuration     its word is captured by the template port's own

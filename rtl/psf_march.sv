@@ -101,9 +101,9 @@ module psf_march #(
   assign next_value = ((next_element == 3'd1) || (next_element == 3'd3)) ? next_second : ((next_element == 3'd2) || (next_element == 3'd4)) ? !next_second : 1'b0;
 
   // clock gates
-  // In IDLE with run low, and no done, fail, finished or compare held, no
-  // sequencer register changes, so its gate stays closed.
-  assign awake = run || (state != IDLE) || done || finished || fail || compare_sent || compare_due;
+  // In IDLE with run low, and no done, fail, finished, compare or port select
+  // held, no sequencer register changes, so its gate stays closed.
+  assign awake = run || (state != IDLE) || done || finished || fail || compare_sent || compare_due || bist_en;
   assign operate = (state == OPEN) || (state == MARCH);
 
   psf_clock_gate u_sequencer_gate (
@@ -138,7 +138,6 @@ module psf_march #(
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      bist_en <= 1'b0;
       bist_men <= 1'b0;
       active <= 1'b0;
       done <= 1'b0;
@@ -163,7 +162,6 @@ module psf_march #(
         QUIET2: begin
           if (run) begin
             state <= OPEN;
-            bist_en <= 1'b1;
           end else begin
             state <= IDLE;
             active <= 1'b0;
@@ -186,7 +184,6 @@ module psf_march #(
         end
         CLOSE: begin
           state <= SHUT;
-          bist_en <= 1'b0;
         end
         SHUT: begin
           active <= 1'b0;
@@ -204,6 +201,20 @@ module psf_march #(
           end
         end
       endcase
+    end
+  end
+
+  // port select
+  // A reset stops the enables at once, but A_BIST_EN falls only at the clock
+  // edge after, at which the macro has seen both enables low, as its datasheet
+  // asks. The reset is therefore synchronous here.
+  always_ff @(posedge sequencer_clk) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+    end else if (state == QUIET2 && run) begin
+      bist_en <= 1'b1;
+    end else if (state == CLOSE) begin
+      bist_en <= 1'b0;
     end
   end
 

@@ -165,6 +165,9 @@ module psf_part
   logic [63:0]                    tpl_rdata;
   logic                           walk_req;
   logic                           walk_grant;
+  logic                           tpl_cfg_req_a;
+  logic                           tpl_cfg_req_b;
+  logic                           walk_cfg_req;
   logic                           walk_cfg_done;
   logic [31:0]                    walk_rdata;
   logic                           result_unresolved;
@@ -207,6 +210,14 @@ module psf_part
     else
       quiet <= self_test;
   end
+
+  // configuration access to the macros
+  // A memory frame waits until every self-test has ended, because the ports are
+  // blocked meanwhile. The walk port registers its enable, so its request also
+  // stops on bist_run, a cycle ahead of the block.
+  assign tpl_cfg_req_a = tpl_req_a & ~port_block;
+  assign tpl_cfg_req_b = tpl_req_b & ~port_block;
+  assign walk_cfg_req = walk_req & ~port_block & ~bist_run;
 
   // window input
   psf_win_in u_win_in (
@@ -306,8 +317,8 @@ module psf_part
     .tpl_read_a(tpl_read_a),
     .tpl_read_b(tpl_read_b),
     .tpl_addr  (tpl_addr),
-    .cfg_req_a (tpl_req_a),
-    .cfg_req_b (tpl_req_b),
+    .cfg_req_a (tpl_cfg_req_a),
+    .cfg_req_b (tpl_cfg_req_b),
     .cfg_write (mem_write),
     .cfg_addr  (mem_addr),
     .cfg_wdata (mem_wdata),
@@ -381,7 +392,7 @@ module psf_part
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_data (result_data),
-    .cfg_req     (walk_req),
+    .cfg_req     (walk_cfg_req),
     .cfg_write   (mem_write),
     .cfg_addr    (mem_addr[7:0]),
     .cfg_wdata   (mem_wdata[31:0]),

@@ -55,6 +55,7 @@ module psf_ring_node
   logic        cmd_valid_next;
   logic        ack_next;
   logic [63:0] read_hold;
+  logic        aligned;
 
   // byte position in the frame
   // The reset value marks the middle of a frame, so that after a reset the
@@ -66,6 +67,17 @@ module psf_ring_node
       byte_index <= '0;
     end else if (byte_index != 4'(FRAME_BYTES)) begin
       byte_index <= byte_index + 4'd1;
+    end
+  end
+
+  // alignment after reset
+  // Bytes pass on only once a cycle with valid low has been seen, so that every
+  // node loses a frame cut by the reset release whole.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      aligned <= 1'b0;
+    end else if (!ring_in_valid) begin
+      aligned <= 1'b1;
     end
   end
 
@@ -159,7 +171,7 @@ module psf_ring_node
       ring_out_valid <= 1'b0;
     end else begin
       ring_out <= byte_out;
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && aligned;
     end
   end
 
