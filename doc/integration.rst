@@ -6,8 +6,9 @@ partitions ``u_part0`` to ``u_part3`` sit in a row 15 um below the north edge, a
 logic, the result FIFO ``u_rbuf`` and the clock root are in the strip under them. Ports,
 registers and word formats are given in the interface specification, and the budgets and
 floorplan behind them in the specification. These notes and the views under ``views/`` are
-those of release 2.0, a new layout of revision B's function with lower power (section Release
-2.0). Release 1.1 (section Revision B) has the same ports, registers and function.
+those of release 2.1, which repairs three faults at the ports of release 2.0 in a new layout
+(section Release 2.1). Release 2.0, a new layout of revision B's function with lower power
+(section Release 2.0), and release 1.1 (section Revision B) have the same ports and registers.
 
 Placement on the chip
 ---------------------
@@ -65,24 +66,23 @@ engines on four-pass fits back to back, over the window that the testbench print
 typical corner, 1.2 V and 25 C. The limits at that power are 1.0% for the top and 0.6% for a
 partition, which is 2% in all at 1.25 times the power (the specification, section Power).
 
-The figures are from the release run of release 2.0 (runs part-15 and top-14), equal to those of
-its recording run (part-14 and top-13). The current per tap is
-the rail's current at 1.25 times the block's power, shared evenly over its six taps; the taps'
-own shares were not extracted. The drop at 1.25 times the power is 1.25 times the figure below,
-since static drop scales with current. Release 1.1's figures are given beside them.
+The figures are from the recording run of release 2.1 (runs part-16 and top-15). The current per
+tap is the rail's current at 1.25 times the block's power, shared evenly over its six taps; the
+taps' own shares were not extracted. The drop at 1.25 times the power is 1.25 times the figure
+below, since static drop scales with current. Release 2.0's figures are given beside them.
 
 .. table:: Power and static drop
 
    ================================================  ==================  ==================  =======
-   figure                                            release 2.0         release 1.1         limit
+   figure                                            release 2.1         release 2.0         limit
    ================================================  ==================  ==================  =======
-   block power over the workload window              149.16 mW           214.55 mW
-   rail current at 1.25 times that power             155.4 mA            223.5 mA
-   current per tap, six a rail, at 1.25 times        25.9 mA             37.2 mA
-   static drop of the top, taps to partition pins    0.64% (VSS),        0.93% (VSS),        1.0%
-                                                     0.36% (VDD)         0.53% (VDD)
-   power of one partition over the window            35.08 mW            51.22 mW
-   static drop of a partition                        0.050%              0.068%              0.6%
+   block power over the workload window              150.36 mW           149.16 mW
+   rail current at 1.25 times that power             156.6 mA            155.4 mA
+   current per tap, six a rail, at 1.25 times        26.1 mA             25.9 mA
+   static drop of the top, taps to partition pins    0.65% (VSS),        0.64% (VSS),        1.0%
+                                                     0.37% (VDD)         0.36% (VDD)
+   power of one partition over the window            35.40 mW            35.08 mW
+   static drop of a partition                        0.047%              0.050%              0.6%
    ================================================  ==================  ==================  =======
 
 Clocks
@@ -102,24 +102,25 @@ tck         100 ns (10 MHz)                     TAP                         1,96
 
 ``clk`` shares its root with the digitizer columns and the serializer. The block's insertion
 delay from its ``clk`` pin is budgeted at 5.1 ns at most so that the three can be balanced, and
-its skew at 0.7 ns. The figures below are from flat timing of both levels with their parasitics
-(``make flat-timing``) on the layout of release 2.0.
+its skew at 0.7 ns, counted over every sink of ``clk``, the memories' clock pins included. The
+figures below are from flat timing of both levels with their parasitics scaled to the corner
+(``make flat-timing``) on the layout of release 2.1.
 
 ==============================================  =====================  =====================
 clk tree, from the block's pin                  slow (1.08 V, 125 C)   fast (1.32 V, -40 C)
 ==============================================  =====================  =====================
-insertion delay, latest sink                    3.012 ns               1.270 ns
-late arrivals over all 29,206 sinks             2.316 to 3.012 ns      1.013 to 1.270 ns
-early arrivals over all sinks                   2.095 to 2.725 ns      0.916 to 1.149 ns
-skew over the 29,189 registers                  0.401 ns               0.156 ns
-spread over all sinks, memories included        0.696 ns               0.258 ns
+insertion delay, latest sink                    2.988 ns               1.217 ns
+late arrivals over all 29,206 sinks             2.443 to 2.988 ns      0.984 to 1.217 ns
+early arrivals over all sinks                   2.210 to 2.704 ns      0.890 to 1.101 ns
+skew over all sinks, memories included          0.545 ns               0.233 ns
+skew over the 29,189 registers alone            0.345 ns               0.144 ns
 ==============================================  =====================  =====================
 
-The 17 memories take their clock 0.251 to 0.358 ns (slow corner) ahead of the registers that
-capture their data, on purpose, which is why the spread is larger than the skew. The insertion
-delay is 0.13 ns longer than in release 1.1 (2.881 ns), because the partition's tree gained a
-level with the new clock gates. In the same run the worst setup slack over the three
-modes is +0.344 ns (slow corner) and the worst hold slack +0.046 ns (fast corner).
+The 17 memories take their clock 0.278 to 0.359 ns (slow corner) ahead of the registers that
+capture their data, on purpose, which is why the skew over all sinks is larger than over the
+registers. In the same run the worst setup slack over the three modes is +0.228 ns (slow
+corner) and the worst hold slack +0.044 ns (fast corner). Releases 1.0 and 1.1 had 0.788 ns
+over all sinks at the slow corner and miss the budget (section Known misses and weaknesses).
 
 Port timing
 -----------
@@ -139,32 +140,32 @@ in ns.
 =========================  ========  ==========  ======  ===================  ===================
 ports                      clock     arc         budget  slow                 fast
 =========================  ========  ==========  ======  ===================  ===================
-``dig*_data``,             clk       setup       3.9     -1.311 to 0.638      -0.635 to 0.213
-``dig*_valid``                       hold                1.636 to 1.765       0.760 to 0.812
-``dig*_ready``             clk       to output   3.9     3.453 to 5.356       1.517 to 2.309
-``res_data``,              clk       to output   3.5     3.275 to 4.784       1.365 to 1.992
+``dig*_data``,             clk       setup       3.9     -0.835 to -0.150     -0.363 to -0.028
+``dig*_valid``                       hold                1.237 to 1.521       0.525 to 0.584
+``dig*_ready``             clk       to output   3.9     4.008 to 5.021       1.630 to 2.000
+``res_data``,              clk       to output   3.5     3.194 to 5.106       1.318 to 2.000
 ``res_valid``
-``res_ready``              clk       setup       3.5     0.783                0.284
-                                     hold                1.960                0.843
-``ring_in``,               ring_clk  setup       16      -0.654 to 2.823      -0.364 to 1.091
-``ring_in_valid``                    hold                1.212 to 1.387       0.585 to 0.658
-``ring_out``,              ring_clk  to output   16      2.500 to 2.772       1.130 to 1.236
+``res_ready``              clk       setup       3.5     0.808                0.238
+                                     hold                1.996                0.830
+``ring_in``,               ring_clk  setup       16      -0.967 to 2.534      -0.441 to 0.954
+``ring_in_valid``                    hold                1.316 to 1.524       0.575 to 0.646
+``ring_out``,              ring_clk  to output   16      2.685 to 2.944       1.110 to 1.193
 ``ring_out_valid``
-``tms``, ``tdi``           tck       setup       40      1.022 to 1.153       0.413 to 0.438
-                                     hold                -0.124 to 0.080      -0.044 to 0.040
-``trst_n``                 tck       setup       40      4.634                1.910
-                                     setup fall          -0.199               -0.091
-                                     hold                -0.093               -0.025
-                                     hold fall           0.300                0.132
-``tdo``, ``tdo_en``        tck fall  to output   40      0.995 to 1.013       0.422 to 0.428
-``scan_in``, clk chains    clk       setup       4.0     -2.083 to -0.382     -0.842 to -0.225
-                                     hold                1.012 to 2.466       0.484 to 1.002
-``scan_in``, ring chains   ring_clk  setup       4.0     -0.676 to -0.345     -0.350 to -0.246
-                                     hold                0.729 to 1.097       0.410 to 0.530
-``scan_out``, clk chains   clk       to output   4.0     3.343 to 5.078       1.412 to 2.220
-``scan_out``, ring chains  ring_clk  to output   4.0     2.602 to 4.135       1.154 to 1.759
-``rst_n``                  clk       release     5.0     -0.108               -0.086
-``ring_rst_n``             ring_clk  release     10.0    3.220                1.252
+``tms``, ``tdi``           tck       setup       40      0.520 to 1.286       0.156 to 0.480
+                                     hold                -0.067 to 0.070      -0.003 to 0.054
+``trst_n``                 tck       setup       40      4.466                1.718
+                                     setup fall          -0.279               -0.127
+                                     hold                0.013                0.033
+                                     hold fall           0.388                0.172
+``tdo``, ``tdo_en``        tck fall  to output   40      1.069 to 1.082       0.455 to 0.459
+``scan_in``, clk chains    clk       setup       4.0     -1.266 to -0.147     -0.549 to -0.197
+                                     hold                0.858 to 1.778       0.461 to 0.743
+``scan_in``, ring chains   ring_clk  setup       4.0     -0.727 to -0.359     -0.358 to -0.245
+                                     hold                0.837 to 1.097       0.424 to 0.507
+``scan_out``, clk chains   clk       to output   4.0     3.213 to 5.257       1.306 to 2.031
+``scan_out``, ring chains  ring_clk  to output   4.0     2.549 to 4.458       1.054 to 1.682
+``rst_n``                  clk       release     5.0     0.277                0.041
+``ring_rst_n``             ring_clk  release     10.0    1.432                0.433
 =========================  ========  ==========  ======  ===================  ===================
 
 ``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, so ``trst_n`` is also checked
@@ -174,8 +175,8 @@ period. For the two resets the budget is the bound on the spread from the pin to
 analysis in each mode and have no arcs.
 
 ``make views-check`` holds the models to the flat timing of the routed layout at both corners,
-within 25 ps, which is half the hold uncertainty. On the views of release 2.0 the largest
-difference is 11 ps. The check covers the digitizer, result, ring and TAP ports of the top and the partition's
+within 25 ps, which is half the hold uncertainty. On the views of release 2.1 the largest
+difference is 15 ps (``dig2_ready`` at the slow corner). The check covers the digitizer, result, ring and TAP ports of the top and the partition's
 own ports, and leaves the scan and reset arcs out.
 
 Resets
@@ -230,6 +231,12 @@ A frame 54 with ten zero bytes, sent 32 cycles later, comes back as 55 with the 
 3 and 4. Reading the top's ID register (node 0, address 0, value 0x0000_0000_5053_4602) is a
 quick first check of the ring.
 
+After ``ring_rst_n`` is released, each node forwards nothing until it has seen an idle cycle,
+so the host sends its first frame with ``ring_in_valid`` low for at least the first three
+``ring_clk`` edges after the release. A frame whose header comes earlier is lost whole, and node
+0 refuses an access frame at the fourth edge (the specification, section Resets in the middle
+of a crossing, row reset release).
+
 After reset every engine is disabled (CTRL.ENABLE = 0). Load each partition's templates, walk
 tables, thresholds and switch levels over the ring, then set CTRL.ENABLE.
 
@@ -240,6 +247,11 @@ Self-test runs March C- on all 17 memories at once, at ``clk``, and is started a
 the TAP only. The ring has no register for it. The TAP follows IEEE 1149.1 with a 4-bit
 instruction register and no boundary-scan register, because the block has no pads. Its IDCODE
 is 0x15053001, whose manufacturer field (now 0) is assigned at chip integration.
+
+A memory frame that the ring accepts while the test runs waits until RUN is 0 again and every
+engine is idle, and the node refuses further access frames meanwhile. Register frames are made
+as usual. ``clk`` must run while ``rst_n`` is asserted, because each memory's self-test port
+select falls at the first ``clk`` edge of the reset.
 
 #. Reset the TAP with ``trst_n``. IDCODE is selected and RUN is 0.
 #. Load MBIST_CTRL (1000) and shift in a 1. At Update-DR, RUN = 1 crosses into ``clk`` and the
@@ -279,9 +291,9 @@ clock.
 chains                 bits                   clock       chains  flops per chain
 =====================  =====================  ==========  ======  ==========================
 top                    0 to 2                 clk         3       442, 442, 441
-top                    3                      ring_clk    1       170
+top                    3                      ring_clk    1       171
 ``u_partK``            4 + 14K to 16 + 14K    clk         13      536 (twelve), 534 (one)
-``u_partK``            17 + 14K               ring_clk    1       170
+``u_partK``            17 + 14K               ring_clk    1       171
 =====================  =====================  ==========  ======  ==========================
 
 The longest chain is 536 flops, against a limit of 600 in the specification, section Scan. Each
@@ -299,17 +311,37 @@ shape), ``edge``, and ``partition`` (for a digitizer pin, the partition that its
 ``views/psf_top_spares.csv`` lists the spare cells for metal-only changes, with the columns
 ``cluster``, ``instance``, ``master``, ``x_um`` and ``y_um`` (the lower-left corner of the cell
 in the block's coordinates), ``level`` (``top`` or ``partition``), ``partition`` and ``used``
-(``yes`` for a cell that a metal-only change has taken, none in release 2.0). There are 444
+(``yes`` for a cell that a metal-only change has taken, none in releases 2.0 and 2.1). There are 444
 clusters, 108 in the top and 84 in each partition. Each holds a NAND2, a NOR2, an inverter, a
 buffer, a 2-input mux and a scan flop, with their inputs tied low, and every point of each
 level's rows is within 150 um of one. Revision B's metal-only change of release 1.0 used 3
-cells at the top and 13 in each partition of that layout; release 2.0 holds its logic in the
-netlist and leaves every spare free.
+cells at the top and 13 in each partition of that layout; releases 2.0 and 2.1 hold its logic in
+the netlist and leave every spare free.
 
-Release 2.0 is a new layout, so every position in both maps is new. The pins keep their edges
-and groups (each digitizer port over its own partition, the result port under ``u_rbuf``,
-``clk`` and ``ring_clk`` where they were), but 324 of the 482 pins moved from their release 1.1
-positions.
+Releases 2.0 and 2.1 are new layouts, so every position in both maps is new. The pins keep
+their edges and groups (each digitizer port over its own partition, the result port under
+``u_rbuf``, ``clk`` and ``ring_clk`` where they were), but 324 of the 482 pins moved from their
+release 1.1 positions in release 2.0, and 307 moved again in release 2.1.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the ports, registers and identifiers of release 2.0 (the ID still reads
+0x0000_0000_5053_4602) and repairs three faults.
+
+* Ring after ``ring_rst_n``: the rest of a frame cut by the release came back on ``ring_out``
+  from a data byte, and node 0 passed a header at the third edge after the release on unmarked
+  without taking it. Every node now drops bytes until it has seen an idle cycle (section
+  Configuration ring).
+* ``rst_n`` during self-test: every memory's ``A_BIST_EN`` fell together with ``A_BIST_MEN``,
+  against the memories' rule. It now falls at the first ``clk`` edge of the reset.
+* Memory frames during self-test were accepted and completed, but the write was never made and
+  a read returned another word. They now wait for the end of the test (section Memory
+  self-test).
+
+The layout is new at both levels, so every file under ``views/`` is new again, and the timing
+views, the port timing table and the clock figures above come from each level's parasitics
+scaled to the corner, as in sign-off.
 
 Release 2.0
 -----------
@@ -436,20 +468,25 @@ figures within 1%, so the committed views match the layout that was signed off.
 Known misses and weaknesses
 ---------------------------
 
-Two items are listed as misses, both global-route overflow that the detailed router clears.
+One item is listed as a miss, global-route overflow that the detailed router clears.
 
-* Global routing of the partition ends 13 tracks over the adjusted capacity at the first route
-  and 13 after the repairs (6 and 7 in releases 1.0 and 1.1), on Metal2 in the passage east of
-  the memory stack beside ``u_tpl_b`` and ``u_walk``. The detailed router finds free tracks there
-  and ends with no violation. 27 layout trials for 1.0 and one for 2.0 did not bring the count
-  to zero, and the outline is fixed since RTL freeze.
-* Global routing of the top ends 0 tracks over at the first route and 6 after the repairs, on
-  Metal3 at the east end of ``u_rbuf``'s access band, which the release 2.0 rows' margin from the
-  south edge narrowed. The detailed router ends with no violation there.
+* Global routing of the partition ends 2 tracks over the adjusted capacity at the first route
+  and 3 after the repairs (13 and 13 in release 2.0, 6 and 7 in releases 1.0 and 1.1), on Metal2
+  in the engine band. The detailed router finds free tracks there and ends with no violation.
+  27 layout trials for 1.0 and one for 2.0 did not bring the count to zero, and the outline is
+  fixed since RTL freeze. The top's global routing, which overflowed in release 2.0, ends with
+  none in release 2.1.
 
-Two items of the testbench are listed as well: the template read split's branch for eight lanes
-has no run, and the March engines' hold branches under the new gates are reached only in scan
-shift. Neither affects the block as built.
+Releases 1.0 and 1.1 miss the clk skew budget: the spread over every clk sink, memories
+included, is 0.788 ns at the slow corner against 0.7 ns. Their sign-off judged the skew over
+the registers alone (0.505 ns). Release 2.0 meets it (0.684 ns with the corner parasitics) and
+release 2.1 has the margin given in section Clocks.
+
+Four items of the testbench are listed as well: the template read split's branch for eight
+lanes has no run, the March engines' hold branches under the new gates are reached only in scan
+shift, the testbench plants a self-test fault in one memory only, and no run places a walk-table
+configuration grant in the cycle before the partition's registered ``bist_run`` rises. None
+affects the block as built.
 
 The kit's memory layout has Metal1 pins off the 5 nm grid. The top's sign-off takes each
 partition as a black box once the partition has passed its own sign-off, so it no longer
@@ -464,14 +501,18 @@ clock at its corner, so that a chip flow reads them without any file of this mac
 handoff-read-check`` reads each in a clean session from the hand-off files alone and fails on
 any error or unexpected warning. On the layouts of release 1.0 and of revision B they came out
 at most 13 ps more pessimistic than the flat timing (fast hold, +0.0245 against +0.037 ns),
-because a number can't carry the common clock path credit that a register pin gets; the release
-2.0 run read them again on its layout.
+because a number can't carry the common clock path credit that a register pin gets. On release
+2.1's layout the clean session gives +0.401 ns of setup at the slow corner and +0.052 ns of hold
+at the fast, with the nominal SPEF. The port delays in these SDCs are measured with the nominal
+parasitics at both corners, unlike the Liberty models.
 
 The views have two weaknesses that the integrator should allow for.
 
-* Each level has one SPEF with nominal parasitics, which serves both corners, since the kit's
-  extraction rules hold a single model.
+* Each level has one SPEF with nominal parasitics, since the kit's extraction rules hold a
+  single model. The block's sign-off, flat timing and timing models scale its capacitance by
+  1.12 at the slow corner and by 0.88 at the fast, and a chip flow that reads the SPEF should do
+  the same.
 * The Liberty models leave out path exceptions with ``-through`` or ``-to``, among them the
   resets' bounds up to the partitions' pins. The models give each reset a release arc to its
-  clock (-0.108 ns for ``rst_n`` at the slow corner), and a chip-level check of the reset arcs
+  clock (+0.277 ns for ``rst_n`` at the slow corner), and a chip-level check of the reset arcs
   may come out tight.

@@ -41,6 +41,12 @@ layout trials did not reach zero, and the outline is fixed since RTL freeze
 Two targets are met with little margin: the top's static drop is 0.93% against its share of 1.0%
 at the sustained power, and its hold slack at the fast corner is +0.035 ns.
 
+Release 1.0 misses the clk skew budget of the specification (section Clock tree), which counts
+every sink of ``clk``, the memories' clock pins included: the spread is 0.788 ns at the slow
+corner against 0.7 ns. The project's clock check of that time judged the registers alone
+(0.505 ns) and passed, so the release was signed off without this figure. The check now judges
+every sink.
+
 Hand-off views
 --------------
 
@@ -163,7 +169,8 @@ Unchanged from 1.0: the partition's global routing ends 6 tracks over the adjust
 the first route and 7 after the repairs (``signoff/pending``, row
 ``psf_part_global_route_overflow``); revision B keeps the 1.0 routes and routes only its own
 nets again. The margins stay thin: the top's static drop is 0.93% against its 1.0% share, and
-its hold slack at the fast corner is +0.035 ns.
+its hold slack at the fast corner is +0.035 ns. Release 1.1 keeps 1.0's clock tree, so it misses
+the clk skew budget in the same way (0.788 ns over every sink at the slow corner against 0.7 ns).
 
 Weaknesses of the hand-off views that remain: the LEF obstruction starts 0.22 um below the die
 (the bottom row's VSS rail and its vias on Metal1 to Metal5, which a metal-only change can't
@@ -244,9 +251,9 @@ passing again. Its figures equal those below.
 =========  =======================  ===================================================
 level      verdict                  main figures
 =========  =======================  ===================================================
-psf_part   SIGNOFF PASS, 29 checks      setup +0.304 ns, hold +0.058 ns, 35.08 mW, drop
+psf_part   SIGNOFF PASS, 29 checks  setup +0.304 ns, hold +0.058 ns, 35.08 mW, drop
                                     0.050%, mutants 28 of 30
-psf_top    SIGNOFF PASS, 31 checks      setup +0.286 ns, hold +0.070 ns, 149.16 mW for the
+psf_top    SIGNOFF PASS, 31 checks  setup +0.286 ns, hold +0.070 ns, 149.16 mW for the
                                     block, drop 0.64%, mutants 27 of 30
 =========  =======================  ===================================================
 
@@ -254,7 +261,9 @@ The run recorded each level's main figures into ``runs/signoff.csv``, and the to
 committed views equal to the rebuilt ones (5 of 5). Both power goals are met (``goals``). Every
 own check passed in the same run: floorplan (starting utilization 63.8% and 61.9%), scan, spares
 and decap, routing with the two listed overflows, flat timing and the clock budgets (setup
-+0.344 ns, hold +0.046 ns, insertion 3.012 ns, skew 0.401 ns, memory leads 0.251 to 0.358 ns),
++0.344 ns, hold +0.046 ns, insertion 3.012 ns, skew 0.401 ns over the registers, memory leads
+0.251 to 0.358 ns; the spread over every sink, which the specification's budget counts, was
+0.696 ns, and 0.684 ns with the corner parasitics that release 2.1 applies),
 the die extent of both levels, equivalence of the final netlists, the strict antenna deck, the
 Metal1 pin grid, the hand-off models against the routed layout (worst 11 ps), the
 stand-alone SDCs read in a clean session, scan shift through all 60 chains (longest 536),
@@ -273,6 +282,7 @@ Listed items
   route and 6 after the repairs, on Metal3 at the east end of ``u_rbuf``'s access band, new in
   this layout, whose rows now keep a row from the south edge; the detailed router ends with no
   violation. Six attempts are recorded.
+
 The two overflows are rows of ``signoff/pending``. Three gaps of the testbench are listed here
 and in the README; no check fails on them, so they are not rows there:
 
@@ -288,5 +298,95 @@ next change. Weaknesses of the views that remain: each level has one SPEF for bo
 and the Liberty models leave out the reset bounds that the constraints set with ``-to``. The
 wrong-RTL patches in ``tests/faults`` were not run again for 2.0.
 
+Release 2.0 has three faults at its ports, which release 2.1 repairs (section Release 2.1):
+fragments of frames cut by the release of ``ring_rst_n`` on ``ring_out``, ``A_BIST_EN`` falling
+with the enables when ``rst_n`` is asserted during MBIST, and memory frames during MBIST that
+are completed without an access.
+
 To rebuild release 2.0, check out its commit with an empty ``build/`` and run ``make signoff``
+and ``make handoff``.
+
+Release 2.1
+===========
+
+Release 2.1 of the pulse-timing back end is commit @REL@. It repairs three faults at the ports
+of release 2.0, restores two of the project's own checks to the specification's figures, and
+lays out both levels anew. Its ports, registers, identifiers and result words are release 2.0's.
+
+What changed from 2.0
+---------------------
+
+- Ring after ``ring_rst_n``: the rest of a frame cut by the release came back on ``ring_out``
+  from a data byte, and node 0 passed a header at the third ``ring_clk`` edge after the release
+  on unmarked without taking it. Every node now forwards nothing until it has seen a cycle with
+  valid low, so a header counts from the fourth edge at every node and an earlier frame is lost
+  whole (specification, section Resets in the middle of a crossing, row reset release).
+- ``rst_n`` during MBIST: the March engines cleared ``bist_en`` with ``bist_men`` on the
+  asynchronous reset, so each macro's ``A_BIST_EN`` fell together with its enables. It now
+  falls at the first ``clk`` edge of the reset (specification, section Memory BIST).
+- Memory frames during MBIST: the template port and walk unit granted configuration accesses
+  that the blocked macro enables never made. The requests now wait for the end of MBIST
+  (interface specification, section Requests that meet).
+- The testbench has three new runs, ``ring_release``, ``bist_reset`` and ``bist_access``, each
+  of which fails on release 2.0's RTL. They are extra benches of the sign-off configurations,
+  since design.json holds twelve runs at most.
+- The clock check judges the skew over every ``clk`` sink, the memories' clock pins included,
+  against 0.7 ns at both corners, as the specification counts it. Flat timing, the partition's
+  timing views, the hand-off Liberty models and the views check take each level's parasitics
+  scaled by 1.12 at the slow corner and 0.88 at the fast, as each level's sign-off does.
+- The layout of both levels is new, with no flow setting changed, and so are the views.
+
+Verdicts
+--------
+
+One ``make signoff RECORD=1`` ran on a fresh checkout of a8cab3d with an empty ``build/`` (runs
+part-16 and top-15, 171 minutes with four cores for the top's sign-off). The release commit
+adds only the recorded figures, the report excerpts, the pictures and the documents to a8cab3d,
+so its design, flow, configurations and views are the ones that ran. No second run without
+recording was made on the release commit.
+
+=========  =======================  ===================================================
+level      verdict                  main figures
+=========  =======================  ===================================================
+psf_part   SIGNOFF PASS, 29 checks  setup +0.447 ns, hold +0.075 ns, 35.40 mW, drop
+                                    0.047%, mutants 28 of 30
+psf_top    SIGNOFF PASS, 31 checks  setup +0.408 ns, hold +0.087 ns, 150.36 mW for the
+                                    block, drop 0.65%, mutants 27 of 30
+=========  =======================  ===================================================
+
+The run recorded each level's main figures into ``runs/signoff.csv``, and the top found the
+committed views equal to the rebuilt ones (5 of 5). Both power goals are met. Every own check
+passed in the same run: floorplan (starting utilization 63.8% and 61.9%), scan, spares and
+decap, routing with the partition's listed overflow and none at the top, flat timing and the
+clock budgets with the corner parasitics (setup +0.228 ns, hold +0.044 ns, insertion 2.988 ns,
+skew over every sink 0.545 ns at the slow corner and 0.233 ns at the fast, memory leads 0.278
+to 0.359 ns), the die extent of both levels, equivalence of the final netlists, the strict
+antenna deck, the Metal1 pin grid, the hand-off models against the routed layout (worst 15
+ps), the stand-alone SDCs read in a clean session, scan shift through all 60 chains, self-test,
+TAP and the three new runs on the routed netlists, and the four-state reset check.
+
+Listed items
+------------
+
+- ``psf_part_global_route_overflow``: the partition's global routing ends 2 tracks over the
+  adjusted capacity at the first route and 3 after the repairs, on Metal2 in the engine band,
+  and the detailed router ends with no violation. The top's overflow of release 2.0 is gone in
+  this layout, and its row with it.
+
+Gaps of the testbench, listed here and in the README, on which no check fails:
+
+- The eight-lane branch of the template read split has no run (design review, case E1).
+- The March engines' hold branches are reached only in scan shift, so coverage lists two
+  branches as uncovered.
+- The testbench plants a self-test fault only in ``u_part2``'s ``u_tpl_b``, so the control mutant that stops ``u_part0``'s walk-table March engine from
+  comparing survives (19 of 20 control mutants).
+- A walk-table configuration grant in the cycle before the partition's registered
+  ``bist_run`` rises has no run; the mask on ``bist_run`` covers it by construction.
+
+Weaknesses of the views that remain: each level hands off one nominal SPEF, which a chip flow
+scales as sign-off does; the stand-alone SDCs' port delays are measured with the nominal
+parasitics; the Liberty models leave out the reset bounds that the constraints set with
+``-to``. The wrong-RTL patches in ``tests/faults`` were not run again.
+
+To rebuild release 2.1, check out its commit with an empty ``build/`` and run ``make signoff``
 and ``make handoff``.

@@ -49,6 +49,10 @@ route-18    5f38052   psf_top   detailed route  +0.387  0.00    +0.030  0       
 route-19    5f38052*  psf_part  detailed route  +0.489  0.00    n/r     20 / 22   0    n/r
 route-20    602936d   psf_part  detailed route  +0.368  0.00    +0.073  13 / 13   0    787,392
 route-20    602936d   psf_top   detailed route  +0.260  0.00    +0.085  15 / 21   0    177,182
+route-21    ec5f397   both      flat timing     +0.344  0.00    +0.046  n/r       n/r  n/r
+route-22    ec5f397*  psf_part  detailed route  +0.469  0.00    +0.074  2 / 3     0    784,940
+route-22    ec5f397*  psf_top   detailed route  +0.519  0.00    +0.096  0 / 1     0    n/r
+route-23    a8cab3d   psf_top   detailed route  +0.401  0.00    +0.097  0 / 0     0    n/r
 ==========  ========  ========  ==============  ======  ======  ======  ========  ===  ==========
 
 n/r: not recorded by that run. From the routed runs on, hold is the fast corner's after detailed
@@ -72,6 +76,13 @@ the partition's overflow, and route-20 the release layout (CI on 602936d). A ``*
 commit with uncommitted changes of the RTL or the flow on top, the ones that the record names. The synthesis
 slack is with ideal clocks and wires estimated from fan-out, before any repair; the synthesis
 tool's own layout estimate for synth-l4 was +0.06 ns.
+
+route-21 to route-23 are release 2.1's layouts on a new machine (``2026-12-26-release-2.1.rst``).
+route-21 rebuilt the landed head of release 2.0 from an empty ``build/``, and its flat timing gave
+exactly the release run's figures (the row gives them). route-22 is the mended RTL in the
+working tree. route-23 is the top laid out again on the partition's views written from the
+corner parasitics; its partition is route-22's, and it is the layout of release 2.1, which the
+fresh checkout of part-16 and top-15 rebuilt with identical final DEF files.
 
 Sign-off runs
 -------------
@@ -140,6 +151,14 @@ part-14     5e7e8af   psf_part  PASS                       nothing (recorded)
 top-13      5e7e8af   psf_top   PASS                       nothing (recorded)
 part-15     425ee09   psf_part  PASS                       nothing (release 2.0, record compared)
 top-14      425ee09   psf_top   PASS                       nothing (release 2.0, record compared)
+part-t2     a8cab3d*  psf_part  slack, electrical, clocks  +0.447 / +0.075 ns, trial before the commit
+                                only, pass
+top-t2      a8cab3d*  psf_top   slack, electrical, clocks  +0.408 / +0.087 ns, trial before the commit
+                                only, pass
+part-t3     a8cab3d*  psf_part  all but the bench checks   every check that ended passed; stopped in drc
+                                and record, stopped        once part-16 started
+part-16     a8cab3d   psf_part  PASS                       nothing (release 2.1, recorded)
+top-15      a8cab3d   psf_top   PASS                       nothing (release 2.1, recorded)
 ==========  ========  ========  =========================  ==============================================
 
 part-4 and top-3 are the two runs of one ``make signoff`` on a fresh checkout. top-4 ran the
@@ -196,6 +215,12 @@ with an empty ``build/`` (85 minutes for ``make signoff``, with four cores for t
 whose record check held every main figure to those of part-14 and top-13 and whose own checks
 all passed. CI passed on 425ee09 in 20 minutes.
 
+part-t2, top-t2 and part-t3 ran on the working tree of release 2.1 before its commits, with the
+mended RTL and the corner views, each with its own output folder. part-16 and top-15 are the
+``make signoff RECORD=1`` of release 2.1 on a fresh checkout of a8cab3d with an empty
+``build/`` (171 minutes for ``make signoff``, 124 of them for the top's sign-off with four cores, against 85
+minutes for release 2.0's release run on the machine before), whose own checks all passed.
+
 Records
 -------
 
@@ -224,3 +249,6 @@ Records
 - ``2026-12-26-release-2.0-layout.rst``: revision B's RTL as the mainline, the layouts of the
   gated RTL, the shapes inside the die, the own checks that CI found failing, and the attempts
   at both levels' global-route overflow.
+- ``2026-12-26-release-2.1.rst``: the three faults of release 2.0 at its ports, their runs and
+  mends, the corner parasitics and the clock budget over every sink, and the layout and
+  sign-off of release 2.1.

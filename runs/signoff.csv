@@ -10,19 +10,19 @@ psf_part,bench_workload_end_ns,387643
 psf_part,bench_workload_start_ns,318223
 psf_part,bench_workload_steady_end_ns,370367
 psf_part,bench_workload_steady_start_ns,337330
-psf_part,cell_area_um2,787392
+psf_part,cell_area_um2,784937
 psf_part,core_area_um2,1.86549e+06
 psf_part,die_area_um2,1.88027e+06
-psf_part,excepted_endpoints,16266
+psf_part,excepted_endpoints,16268
 psf_part,exceptions,14
-psf_part,hold_slack_ns,0.058495
+psf_part,hold_slack_ns,0.075325
 psf_part,max_delays_ns,52.8
 psf_part,period_ns,7.8125
-psf_part,power_mw,35.0801
-psf_part,setup_slack_ns,0.304442
-psf_part,synth_cells,32142
-psf_part,timed_endpoints,60001
-psf_part,wire_length_um,2.61617e+06
+psf_part,power_mw,35.3979
+psf_part,setup_slack_ns,0.446664
+psf_part,synth_cells,32194
+psf_part,timed_endpoints,59998
+psf_part,wire_length_um,2.6523e+06
 psf_part-revb,bench_clean_cycles,46
 psf_part-revb,bench_clean_end_ns,353067
 psf_part-revb,bench_clean_start_ns,318223
@@ -58,22 +58,22 @@ psf_top,bench_workload_end_ns,387643
 psf_top,bench_workload_start_ns,318223
 psf_top,bench_workload_steady_end_ns,370367
 psf_top,bench_workload_steady_start_ns,337330
-psf_top,cell_area_um2,177283
+psf_top,cell_area_um2,176940
 psf_top,clean_cycles_over_budget,0
 psf_top,core_area_um2,8.86438e+06
 psf_top,die_area_um2,8.90437e+06
-psf_top,excepted_endpoints,2912
+psf_top,excepted_endpoints,2914
 psf_top,exceptions,20
-psf_top,hold_slack_ns,0.070238
+psf_top,hold_slack_ns,0.086504
 psf_top,max_delays_ns,94.8
 psf_top,outline_aspect,2.00148
 psf_top,pair_cycles_over_budget,0
 psf_top,period_ns,7.8125
-psf_top,power_mw,149.164
-psf_top,setup_slack_ns,0.285819
-psf_top,synth_cells,5692
-psf_top,timed_endpoints,14488
-psf_top,wire_length_um,869398
+psf_top,power_mw,150.358
+psf_top,setup_slack_ns,0.407681
+psf_top,synth_cells,5671
+psf_top,timed_endpoints,14494
+psf_top,wire_length_um,848258
 psf_top-revb,bench_clean_cycles,46
 psf_top-revb,bench_clean_end_ns,353067
 psf_top-revb,bench_clean_start_ns,318223
