@@ -309,7 +309,7 @@ and ``make handoff``.
 Release 2.1
 ===========
 
-Release 2.1 of the pulse-timing back end is commit @REL@. It repairs three faults at the ports
+Release 2.1 of the pulse-timing back end is commit dc337cc. It repairs three faults at the ports
 of release 2.0, restores two of the project's own checks to the specification's figures, and
 lays out both levels anew. Its ports, registers, identifiers and result words are release 2.0's.
 

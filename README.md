@@ -13,7 +13,7 @@ The finished top of release 2.1: the four partitions, `u_rbuf` in the south stri
 (blue) with its cells (green), its spare clusters (magenta) and the pins. The partition is in
 `doc/layout_psf_part.png`.
 
-**Status: release 2.1 (commit @REL@) is signed off at both levels.** Release 2.1 repairs three
+**Status: release 2.1 (commit dc337cc) is signed off at both levels.** Release 2.1 repairs three
 faults at the ports of release 2.0 and lays out both levels anew: a frame cut by the release of
 `ring_rst_n` no longer comes back in part, `rst_n` during the memory self-test no longer drops each
 memory's `A_BIST_EN` together with its enables, and a memory frame sent over the ring during the
@@ -95,7 +95,7 @@ as extra benches; the layout flow of both levels to a routed, filled and merged 
 stage and the hand-off views; release 1.0 (commit 3f85541); release 1.1 (commit 8092d8d),
 revision B as a metal-only ECO of 1.0; release 2.0 (commit 425ee09), revision B's function with
 the power plan of the specification (section Release 2.0 power plan); release 2.1 (commit
-@REL@), the three repairs at the ports in a new layout of both levels, with its views under
+dc337cc), the three repairs at the ports in a new layout of both levels, with its views under
 `views/`; the project's own checks, each seen to fail once on a bad input.
 
 Open, the miss listed in `signoff/pending`, where the route check reads it:
@@ -144,7 +144,7 @@ constraints set with `-to`. The wrong-RTL patches in `tests/faults` were run aga
 | `make signoff` | the whole sign-off of both levels beside the own checks; `RECORD=1` writes the figures into `runs/signoff.csv`, and without it the record check compares with them |
 
 To rebuild a release, check out its commit with an empty `build/` and run `make signoff` and
-`make handoff`: @REL@ for release 2.1, 425ee09 for release 2.0, 8092d8d for release 1.1 (that commit builds 1.0 in
+`make handoff`: dc337cc for release 2.1, 425ee09 for release 2.0, 8092d8d for release 1.1 (that commit builds 1.0 in
 `build/` and 1.1 in `build/revb`), 3f85541 for release 1.0.
 
 The project needs the `signoff` command, the tools named in `tools/README.rst`, Verilator,
