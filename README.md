@@ -150,4 +150,4 @@ To rebuild a release, check out its commit with an empty `build/` and run `make 
 The project needs the `signoff` command, the tools named in `tools/README.rst`, Verilator,
 OpenROAD, KLayout, Python 3, git and patch. Make `build/` a link to a folder outside the checkout
 to keep results across fresh clones; CI starts with an empty one. On this machine (15 cores,
-47 GB) `make signoff` took 171 minutes from an empty `build/` in the recording run of 2.1, and CI about 20.
+47 GB) `make signoff` took 171 minutes from an empty `build/` in the recording run of 2.1, and CI 37 (on a8cab3d, over the 30 minutes that CI aims at, most of it in the mutation checks).
